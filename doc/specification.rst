@@ -1,0 +1,554 @@
+======================================
+Perdita-TXS chroma upsampling sampler
+======================================
+
+Perdita-TXS is the chroma upsampling sampler of one GPU texture unit. It turns
+4:2:0 video surfaces with 10-bit samples into 4:4:4 pixels for display
+composition. A request names ``SITES`` adjacent chroma sites. For each site the
+sampler reads a 4 by 4 luma neighbourhood, picks an edge direction, gathers four
+chroma taps along that direction for each of the four output pixels that the
+site covers, filters them with programmable coefficients, adds a luma-guided
+detail correction and returns one result beat of ``LANES`` pixels.
+
+The block is one flat hard macro in ASAP7, closed at 1.35 GHz at the slow
+corner (SS, 0.63 V, 100 C). This document defines every bit that can be seen at
+the ports. The reference model in ``model/txs_model.py`` follows it, and
+:doc:`interface` gives the port-level rules in the form that the testbench
+checks.
+
+Parameters
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``LANES``
+     - 8 (4 and 12 elaborate)
+     - output pixels per result beat
+   * - ``SITES``
+     - ``LANES / 4``
+     - chroma sites per request, one gradient unit each
+
+Lane ``l`` serves site ``s = l / 4`` and output phase ``p = l mod 4``, with
+``p = 2 dy + dx``. A setting of 12 lanes elaborates and is counted at
+synthesis, but a three-site window needs up to three luma words in one row,
+which two word-column banks cannot give in one cycle. Requests are therefore
+defined for ``LANES`` of 4 and 8 only, and 12 stays unsupported until a
+one-word luma carry between requests exists.
+
+Surfaces, tiles and coordinates
+===============================
+
+The surface is held in tiles. A tile covers 48 by 64 luma samples (columns by
+rows) and the 24 by 32 chroma sites over them. Tile ``(tx, ty)`` holds luma
+samples ``x = 48 tx .. 48 tx + 47`` and ``y = 64 ty .. 64 ty + 63``, and chroma
+sites ``u = 24 tx .. 24 tx + 23``, ``v = 32 ty .. 32 ty + 31``. Chroma site
+``(u, v)`` is the centre of luma samples ``2u, 2u + 1`` by ``2v, 2v + 1``.
+
+Tile coordinates are 7-bit and wrap modulo 128, so the tile to the left of
+``tx = 0`` is ``tx = 127``. A request gives its first site as a tile and a
+position in that tile, because the tile width of 24 sites is not a power of
+two.
+
+Samples outside the picture are the L1's responsibility. A site on the top or
+left border has a window in tile ``-1`` (tag 127), and the L1 must keep such
+tiles resident with replicated border samples, as it must for rows and columns
+beyond the bottom and right borders. The sampler does no clamping and holds no
+surface size. A request whose window touches a tile that is not resident
+returns a miss.
+
+Request
+=======
+
+A request is accepted on a rising edge of ``core_clk`` with ``req_valid`` and
+``req_ready`` both 1.
+
+.. list-table:: ``req_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - ``tag``
+     - returned on ``out_tag``
+   * - 22:16
+     - ``tx``
+     - tile column
+   * - 29:23
+     - ``ty``
+     - tile row
+   * - 34:30
+     - ``sx``
+     - first site's column in the tile, 0 to 23, a multiple of ``SITES``
+   * - 39:35
+     - ``sy``
+     - site row in the tile, 0 to 31
+   * - 63:40
+     - reserved
+     - ignored
+
+Site ``s`` of the request is chroma site ``(sx + s, sy)`` of tile
+``(tx, ty)``. A request with ``sx`` above 23, ``sy`` above 31 or ``sx`` not a
+multiple of ``SITES`` is malformed. It reads no memory and returns as a miss.
+
+Windows
+=======
+
+Coordinates below are relative to tile ``(tx, ty)``. A coordinate below 0 or
+beyond the tile's last column or row lies in the neighbouring tile, at that
+tile's coordinate plus or minus the tile size.
+
+The luma window ``L[r][c]`` has four rows ``r = 0..3`` at ``y = 2 sy - 1 + r``
+and ``2 SITES + 2`` columns at ``x = 2 sx - 1 + c``. Site ``s`` uses the 4 by 4
+part ``W_s[r][c] = L[r][2s + c]`` for ``c = 0..3``.
+
+The chroma window has four rows at ``v = sy - 1 .. sy + 2`` and the columns
+``u = sx - 2 .. sx + SITES + 1``. Chroma sample ``C(dv, du)`` of site ``s`` is
+the Cb/Cr pair at ``(sx + s + du, sy + dv)``.
+
+A request touches the tiles in the product of these rows and columns of tiles:
+
+- tile rows ``ty - 1`` if ``sy = 0``, ``ty``, and ``ty + 1`` if ``sy >= 30``;
+- tile columns ``tx - 1`` if ``sx <= 1``, ``tx``, and ``tx + 1`` if
+  ``sx >= 23 - SITES``.
+
+It hits when every touched tile is resident, and is a miss otherwise.
+
+Memories
+========
+
+Words
+-----
+
+Every memory word is 64 bits. A luma word holds six samples of one row, and a
+chroma word holds three Cb/Cr pairs of one row. Bits 63:60 are stored as
+written and never read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - luma
+     - ``10k + 9 : 10k``, ``k = 0..5``
+     - sample at ``x = 6w + k``
+   * - chroma
+     - ``20k + 9 : 20k``, ``k = 0..2``
+     - Cb at ``u = 3w + k``
+   * - chroma
+     - ``20k + 19 : 20k + 10``
+     - Cr at ``u = 3w + k``
+
+Banks and addresses
+-------------------
+
+The twelve banks are 256 by 64 single-port SRAMs. Each holds four tile slots
+of 64 words. A luma word of row ``y`` and word column ``w = x / 6`` (0 to 7)
+and a chroma word of row ``v`` and word column ``w = u / 3`` (0 to 7) in slot
+``k`` are placed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Bank
+     - Address (8 bits)
+   * - luma
+     - ``2 (y mod 4) + (w mod 2)``, banks 0 to 7
+     - ``64 k + 4 (y / 4) + w / 2``
+   * - chroma
+     - ``v mod 4``, fill banks 8 to 11
+     - ``64 k + 8 (v / 4) + w``
+
+The luma window of one request is four consecutive rows and, at two sites,
+exactly two consecutive word columns (``2 sx - 1`` is odd, so six columns from
+it always span two words). It therefore reads one word from each of the eight
+luma banks and never conflicts. A chroma window row is one chroma bank.
+
+Tile tags
+---------
+
+Each slot ``k`` has a tag ``{valid, tx, ty}``. A tile is resident when a slot
+holds a valid tag equal to it; if several do, the lowest slot is used. All tags
+are invalid after core reset. SRAM contents are not reset.
+
+Edge direction
+==============
+
+Each site's gradient unit sums absolute luma differences over ``W = W_s``:
+
+- ``S_H = sum over r = 0..3, c = 0..2 of |W[r][c+1] - W[r][c]|``
+- ``S_V = sum over r = 0..2, c = 0..3 of |W[r+1][c] - W[r][c]|``
+- ``S_D45 = sum over r = 0..2, c = 0..2 of |W[r+1][c] - W[r][c+1]|``
+- ``S_D135 = sum over r = 0..2, c = 0..2 of |W[r+1][c+1] - W[r][c]|``
+
+The sums are weighted to 36 terms each: ``G_H = 3 S_H``, ``G_V = 3 S_V``,
+``G_D45 = 4 S_D45`` and ``G_D135 = 4 S_D135`` (at most 36,828, 16 bits). The
+direction is the one with the lowest ``G``; ties go to the first in the order
+H, V, D45, D135. If ``G_max - G_min`` is below the 16-bit threshold of the
+request's configuration set, the isotropic kernel is used instead. A threshold
+of 0 never selects it.
+
+.. list-table:: Kernels
+   :header-rows: 1
+
+   * - Code
+     - Kernel
+   * - 0
+     - H, horizontal
+   * - 1
+     - V, vertical
+   * - 2
+     - D45, from lower left to upper right
+   * - 3
+     - D135, from upper left to lower right
+   * - 4
+     - ISO, isotropic
+
+Taps
+====
+
+Each lane takes four taps ``k = 0..3`` at offsets ``(dv, du)`` from its site.
+The directional kernels use the same taps for every phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kernel
+     - Tap ``k`` at ``(dv, du)``
+   * - H
+     - ``(0, k - 1)``
+   * - V
+     - ``(k - 1, 0)``
+   * - D45
+     - ``(k - 1, 1 - k)``
+   * - D135
+     - ``(k - 1, k - 1)``
+   * - ISO
+     - ``(dy - 1, dx - 1)``, ``(dy - 1, dx)``, ``(dy, dx - 1)``, ``(dy, dx)``
+
+The ISO taps are the four chroma sites nearest the output pixel, so its reset
+coefficients give bilinear interpolation.
+
+Filter, detail correction and rounding
+======================================
+
+The output pixel of lane ``(s, p)`` is luma sample ``(2 (sx + s) + dx,
+2 sy + dy)``, which is ``L[1 + dy][1 + 2s + dx]``. Its detail term is
+
+``d = 4 L[1 + dy][1 + 2s + dx] - (L[1][1 + 2s] + L[1][2 + 2s] + L[2][1 + 2s] + L[2][2 + 2s])``
+
+a signed value from -3069 to 3069. For each channel (Cb and Cr) with the taps
+``C_k`` of the lane's kernel, the coefficients ``c_k`` (signed 8-bit, value
+``c_k / 64``) and the gain ``g`` (unsigned 6-bit, value ``g / 64``) of the
+request's configuration set:
+
+``F = sum over k of c_k C_k``
+
+``T = 4 F + g d``
+
+``out = clip(floor((T + 128) / 256), 0, 1023)``
+
+``floor`` rounds toward minus infinity, so the division with 128 added rounds
+half up. ``T`` fits in 23 bits signed. A miss returns 0 in every lane.
+
+Lane ``l`` occupies ``out_data[20l + 9 : 20l]`` (Cb) and
+``out_data[20l + 19 : 20l + 10]`` (Cr).
+
+Configuration
+=============
+
+Register sets
+-------------
+
+A configuration set is 83 bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - ``16 kernel + 4 p + k``, 0 to 79
+     - coefficient ``c_k`` of kernel code ``kernel`` and phase ``p``
+   * - 80
+     - threshold bits 7:0
+   * - 81
+     - threshold bits 15:8
+   * - 82
+     - gain in bits 5:0; bits 7:6 are ignored
+
+The ring holds one shadow set in the ``ring_clk`` domain, and the core holds
+two active sets and a set pointer. Core reset loads both active sets with the
+reset values below and sets the pointer to 0.
+
+.. list-table:: Reset values
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - H, V, D45, D135 coefficients
+     - 64 for ``k = 1`` (the site itself), 0 otherwise
+   * - ISO coefficients, phase ``p``
+     - 36 for ``k = 3 - p``, 4 for ``k = p``, 12 for the other two
+   * - threshold
+     - 0
+   * - gain
+     - 0
+
+Ring
+----
+
+The ring is a daisy chain on ``ring_clk``. All its inputs are sampled on the
+rising edge of ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Behaviour
+   * - ``ring_in_data``
+     - 8
+     - byte shifted in
+   * - ``ring_in_shift``
+     - 1
+     - shift strobe: when the shadow is not frozen, byte ``i`` takes byte
+       ``i + 1`` for ``i < 82``, byte 82 takes ``ring_in_data``, and the old
+       byte 0 goes to ``ring_out_data``
+   * - ``ring_in_commit``
+     - 1
+     - commit strobe: starts a commit of the shadow as it stands after the
+       same edge
+   * - ``ring_out_data``
+     - 8
+     - the byte shifted out by the last shift, registered
+   * - ``ring_out_shift``
+     - 1
+     - ``ring_in_shift`` of the previous cycle, 0 while frozen or in ring reset
+   * - ``ring_out_commit``
+     - 1
+     - ``ring_in_commit`` of the previous cycle, 0 in ring reset
+
+The master shifts the 83 bytes of the farthest block first; for this block the
+byte shifted first ends in byte 0. A shift strobe while the shadow is frozen is
+ignored and not passed on.
+
+Commit
+------
+
+A commit is a four-phase request and acknowledge handshake across the clocks.
+The ring sets its request at the commit edge and freezes the shadow. The core
+synchronizes the request, waits until no request that carries the inactive
+set's number is between stage 1 and the lanes' last stage, copies the shadow
+into the inactive set and flips the pointer in the same cycle, and raises its
+acknowledge. The ring drops its request on the synchronized acknowledge, the
+core drops its acknowledge on the synchronized request, and the shadow thaws
+when the synchronized acknowledge is low again.
+
+Each request takes the pointer's value at stage 1 as its set number and uses
+that set for its threshold, coefficients and gain, so no request mixes sets.
+
+The ring master must keep these rules, and the testbench asserts them:
+
+- after a commit strobe, no shift or commit strobe for the next 24 ``ring_clk``
+  cycles (the handshake takes at most 8 cycles, and the wait for in-flight
+  requests of the inactive set at most 60 core cycles);
+- no strobe in the first 8 ``ring_clk`` cycles after ``ring_rst_n`` rises;
+- no commit strobe while ``core_rst_n`` is low or in the first 8 ``ring_clk``
+  cycles after it rises.
+
+A commit strobe that the ring sees while the core is in reset is ignored, and
+the shadow is not frozen. A commit whose handshake is cut by a reset of either
+domain is either complete or not taken; the active sets never hold part of a
+shadow.
+
+Fill port
+=========
+
+The L1 writes memory words and tile tags through the fill port. A transfer is
+accepted on a rising edge of ``core_clk`` with ``fill_valid`` and
+``fill_ready`` both 1. Transfers take effect in the order in which they are
+accepted.
+
+.. list-table:: ``fill_cmd`` and ``fill_addr``
+   :header-rows: 1
+
+   * - ``fill_cmd``
+     - Command
+     - ``fill_addr``
+     - ``fill_data``
+   * - 0
+     - write
+     - 11:8 bank (0 to 7 luma, 8 to 11 chroma, 12 to 15 ignored), 7:0 address
+     - the word
+   * - 1
+     - set tag
+     - 1:0 slot
+     - 6:0 ``tx``, 13:7 ``ty``
+   * - 2
+     - clear tag
+     - 1:0 slot
+     - ignored
+   * - 3
+     - no operation
+     - ignored
+     - ignored
+
+The fill port has a two-entry input queue, and ``fill_ready`` is 1 when it can
+take a transfer. Each luma and each chroma bank has a channel that holds one
+pending write.
+
+- A luma write waits in its channel until a cycle in which no request reads
+  the luma banks. All pending luma writes go in that cycle. When a luma write
+  has waited 16 cycles, or the queue's head is blocked by it, the request port
+  makes one bubble.
+- A chroma write waits until the chroma fetch leaves its bank free in a cycle.
+  When it has waited 16 cycles, the chroma fetch holds for one cycle before its
+  next request.
+- A write to a slot whose tag was cleared waits until every request that hit
+  that slot's old tile has finished its last bank read.
+- A set tag waits until every earlier write has reached its bank. It then takes
+  effect for requests at the tag stage from the next cycle on, and invalidates
+  the window file entries read from that slot.
+- A clear tag takes effect at once for later requests and invalidates the
+  window file entries read from that slot.
+
+A write to a slot whose tag is valid is allowed, but the order with requests in
+flight is free: such a request, and later ones until the slot's tag next
+changes, may read the old or the new word.
+
+Pipeline
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - request accepted into the boundary register
+   * - 1
+     - tile-tag compare, miss flag, luma addresses, set number
+   * - 2
+     - luma banks sample the address
+   * - 3
+     - luma words registered
+   * - 4 to 6
+     - luma window, gradient sums, minimum, threshold, detail terms
+   * - 7
+     - chroma window lookup and fetch list; the direction queue's head
+   * - 8
+     - chroma banks sample the address
+   * - 9
+     - chroma words registered
+   * - 10
+     - bank crossbar writes the window file
+   * - 11
+     - window file read into the lanes' input registers
+   * - 12 to 15
+     - multiply, sum, detail correction, round and clip
+   * - 16
+     - result register drives ``out_*``
+
+A request that meets no conflict returns 16 cycles after it was accepted.
+Results leave in request order, misses included. The front end (stages 0 to 6)
+and the back end (stages 8 to 16) never stall. Stage 7 is the only stage of
+variable length, and the direction queue ahead of it absorbs the difference.
+
+Flow control
+------------
+
+``req_ready`` comes from a register. It is 1 in a cycle only if all of these
+held in the cycle before:
+
+- a result credit is left after that cycle's acceptance and returns (there are
+  20 credits, one for each entry of the result buffer);
+- the direction queue, nine entries including its head, has more free entries
+  (counting an entry that leaves in that cycle) than the requests in stages 0
+  to 6 plus the one accepted in that cycle plus one;
+- the fill port asks for no bubble;
+- the core is not in reset.
+
+With resident conflict-free requests, ``out_ready`` at 1 and no fills,
+``req_ready`` stays at 1 and a request is accepted in every cycle.
+
+Window file and chroma fetch
+============================
+
+The window file holds twelve 64-bit entries, three for each chroma bank. The
+chroma fetch keeps a directory with each entry's slot and address and a valid
+bit. For the request at the head of the direction queue it lists the chroma
+words that its lanes' taps need: in each window row, the words that cover the
+tap columns of both sites in that row. A row needs at most three words.
+
+A needed word that the directory holds is a hit. The other words of a bank
+take, from left to right, the lowest-numbered entries of that bank that hold
+no needed word. Each stage-7 cycle (a beat) fetches at most one word from each
+chroma bank, so the fetch takes ``F`` beats, the largest number of missing
+words in one bank. Six read ports read six entries in a beat, so the read takes
+``R = ceil(N / 6)`` beats for ``N`` needed words. Reads start in the last fetch
+beat, so the request holds stage 7 for
+
+``B = max(F, 1) - 1 + R``
+
+beats. Every extra beat is a bank conflict, as is a beat that a chroma fill
+takes. The lanes load their taps from the beat that reads them and start
+stage 12 after the last read beat. A later request's first write to the window
+file lands after this request's last read.
+
+``doc/fetch_table.rst`` gives ``N``, ``R`` and the cold-window ``F`` for every
+kernel pair and word alignment, and the mixed-edge rate that the model derives
+from these rules. It is generated by ``model/fetch_table.py``.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 740.7 ps (1.35 GHz)
+     - everything but the ring
+   * - ``ring_clk``
+     - 4 ns (250 MHz), asynchronous to ``core_clk``
+     - the shadow set, the ring's strobes and the commit request
+
+Each reset is active low, asserted asynchronously and released through a
+two-flop synchronizer in its domain. Registers are reset synchronously from the
+synchronizer's output, and only control registers are reset. ``req_ready``,
+``fill_ready`` and ``out_valid`` are gated by the synchronizer's output, so they
+fall as soon as the reset is asserted and no handshake completes at the first
+edge of a reset.
+
+- Core reset alone empties the pipeline, the queues, the result buffer and the
+  fill channels (pending writes are lost), restores the credits, invalidates
+  the tags and the window file, loads the reset values into both active sets
+  and drops any commit in progress. The ring keeps its shadow.
+- Ring reset alone clears the commit request and the ring's strobes. The
+  shadow keeps its contents and the core keeps running on its active sets. No
+  commit starts from a ring reset.
+
+A reset must be held for at least 16 ns (four ``ring_clk`` cycles, 22
+``core_clk`` cycles) with both clocks running. The first request or fill
+transfer may come in the first cycle in which ``req_ready`` or ``fill_ready``
+is 1 after the reset; the ring's first strobe as stated under Commit.
+
+Test
+====
+
+Every register is a scan flop except the reset and crossing synchronizers.
+``scan_en`` and ``test_mode`` are 0 in functional mode and 1 in shift mode, in
+which both clock ports carry the 100 MHz scan clock. ``test_mode`` takes the
+reset synchronizers' outputs from the reset pins. There are 32 chains
+(``scan_in[i]`` to ``scan_out[i]``): chains 0 to 29 on ``core_clk`` and 30 to
+31 on ``ring_clk``, each of at most 600 flops. Clock gates sit on every
+pipeline stage, window file entry, lane and ring group, with their test enable
+on ``scan_en``.

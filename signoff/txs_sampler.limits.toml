@@ -1,0 +1,73 @@
+# Perdita-TXS sampler, flat hard macro
+kind = "block"
+kit = "asap7"
+cells = 160000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Functional clocks
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.7407
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.025]
+
+# Scan shift clock on every clock port
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+# Request interface, west
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+# Fill interface, north
+[[timing.port]]
+name = "fill_*"
+modes = ["func"]
+input_pct = [0, 55]
+output_pct = [0, 55]
+
+# Result interface, west
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# Configuration ring, south
+[[timing.port]]
+name = "ring_in*"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["func"]
+output_pct = [0, 50]
+
+# Sustained rate on the mixed-edge workload, percent of peak
+[[goal]]
+figure = "bench_mixed_edge_pct_of_peak"
+min = 50
+
+# Request to result without bank conflicts, core cycles
+[[goal]]
+figure = "bench_uncontended_latency_cycles"
+max = 19
