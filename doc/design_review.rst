@@ -1,0 +1,139 @@
+=============
+Design review
+=============
+
+The architecture was reviewed before design work by reviewers who had no part
+in it and who were given only the requirements and the plan. They worked
+concrete cases through the plan and reported only faults that they could show
+with a failing case. A second reading of the plan against the requirements
+added the cases S1 to S5. Every fault below is fixed in the specification. The
+last column names the testbench run (``+test=NAME``) or the flow run that
+shows the fix; the runs are described in the testbench's README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A credit is held from acceptance until the result leaves 17 edges
+       later, so a single output register allows one request in 18 cycles,
+       5.6% of peak.
+     - high
+     - A 20-entry result buffer with bypass at the result pins and 20
+       credits.
+     - ``peak`` (a request accepted in every cycle in steady state),
+       ``workload`` (rate figure)
+   * - R2
+     - Straddling vertical pairs need two beats, the queue grows by one every
+       few requests and overflows while requests that cannot stall follow it.
+     - high
+     - The request port stops on queue space counted against every request
+       in stages 0 to 6; the queue entries carry the detail terms.
+     - ``conflict`` (result count and order under back-to-back straddling
+       pairs)
+   * - R3
+     - A registered ``out_ready`` either repeats a result or drops
+       ``out_valid`` every other cycle.
+     - high
+     - ``out_ready`` drives the pop, the output register's enable and the
+       credit return directly, with 60% of the period inside.
+     - ``backpressure`` (each beat taken exactly once under random
+       ``out_ready``), placed timing of the ``out_ready`` paths
+   * - R4
+     - The commit was unsafe across clocks and resets: a ring reset looked
+       like a commit of a half-cleared shadow, a core reset lost the toggle,
+       the ring could shift while the core copied, and one active set let a
+       request mix thresholds and coefficients.
+     - high
+     - Four-phase handshake with a frozen shadow, a stated wait before the
+       next strobe, two active sets with a set number carried from stage 1,
+       both ends realigned on either reset, reset values for the active
+       sets.
+     - ``commit``, ``reset_core``, ``reset_ring``, ``reset_both``
+   * - R5
+     - With flopped readies and synchronous resets, the first edge of a reset
+       completed a handshake, and a ring strobe just after reset was lost.
+     - medium
+     - ``req_ready``, ``fill_ready`` and ``out_valid`` are gated by the
+       asynchronously asserted reset; the first permitted ring strobe is
+       stated.
+     - ``reset_core``, ``reset_ring``, ``reset_both`` (no handshake in reset,
+       an access in the first permitted cycle)
+   * - R6
+     - Each luma fill word needed its own request bubble, which bounds
+       streaming at 43% of peak.
+     - medium
+     - One pending write in each luma channel, all written in one bubble.
+       The streaming bound of two fill words a request is stated in the
+       integration notes.
+     - ``workload`` (rate with concurrent fills), ``fills`` (longest
+       ``fill_ready`` low time)
+   * - R7
+     - A chroma fill word could wait without bound under vertical content,
+       since a request bubble does not reach the chroma banks through a busy
+       queue.
+     - medium
+     - After 16 cycles of waiting the chroma fetch holds one beat for it.
+     - ``fills`` (longest chroma write wait)
+   * - R8
+     - The request format did not scale with the lane count.
+     - medium
+     - A request carries ``SITES`` sites and gives one result beat; 12 lanes
+       needs a one-word luma carry first.
+     - trial synthesis at 4, 8 and 12 lanes (run record)
+   * - R9
+     - M1, M2 and M8 all run horizontally, so via stacks reached M8 on only
+       15% of the rows.
+     - high
+     - Narrow vertical M5 straps at about 5.4 um pitch join the rails to M8
+       and the SRAMs' M4 supply pins.
+     - power grid check at floorplan, the sign-off's grid and ir checks
+   * - R10
+     - The SRAM Liberty charges every clock edge, 3.76 mW a bank, above the
+       3 mW assumed.
+     - medium
+     - Each bank's clock is gated by its access enable; the IR analysis uses
+       the Liberty figures.
+     - the sign-off's power and ir checks
+   * - S1
+     - A tag set could overtake luma or chroma fill words still pending in
+       their channels, so a request in the next cycle hit the new tag and
+       read the old tile's words.
+     - high
+     - A set tag waits until every earlier write has reached its bank.
+     - ``fills`` (request in the first cycle after the set, under
+       back-to-back traffic)
+   * - S2
+     - With eight queue entries the space rule stopped the port at full rate
+       with an empty queue, about eight requests in ten cycles.
+     - medium
+     - Nine entries counting the head, and free entries counted with the
+       entry that leaves in the same cycle.
+     - ``peak`` (a request accepted in every cycle)
+   * - S3
+     - Sites on the picture border need samples outside the surface, and no
+       unit supplied them.
+     - medium
+     - The L1 owns the border: it keeps replicated border tiles resident,
+       tile coordinates wrap modulo 128, and the sampler does no clamping.
+     - ``border`` (windows in every neighbouring tile, tile 127 beside
+       tile 0)
+   * - S4
+     - A ring reset during a commit could leave the core with a mixed set.
+     - high
+     - The shadow has no reset and stays frozen until the core has finished
+       or cancelled the copy, and the copy loads every bit in one cycle from
+       a registered enable.
+     - ``reset_ring`` (reset started in each ring cycle of the handshake)
+   * - S5
+     - A commit sent while only the core was in reset was lost or blocked the
+       ring, and the master could not tell.
+     - medium
+     - The ring ignores commits while the core is in reset, without freezing
+       the shadow; the first permitted commit after core reset is stated.
+     - ``reset_core`` (commit at the first permitted ring cycle)
