@@ -149,17 +149,20 @@ Meeting on one resource
    * - Fill write, then a request that reads the word, slot tag valid
      - The order is free until the slot's tag next changes: the request may
        return the old or the new word.
+   * - Tag command and requests
+     - A set or clear tag accepted at edge ``n`` applies to every request
+       accepted after edge ``n`` and to none accepted at or before it.
+       ``req_ready`` is 0 while a tag command waits to take effect.
    * - Clear tag of slot ``k`` with requests in flight that hit it
-     - Requests accepted before the clear reached the tag stage return the
-       old tile's data. Requests at the tag stage in the cycle after the
-       clear was accepted, or later, miss on that tile.
+     - Requests accepted before the clear return the old tile's data.
+       Requests accepted after it miss on that tile.
    * - Writes to a cleared slot
      - Held until every request that hit the old tile has done its last
        bank read, so no such request sees new data.
    * - Set tag of slot ``k`` after writes to it
      - Takes effect only after every earlier write has reached its bank. A
-       request that reaches the tag stage in the first cycle after the set
-       takes effect hits and returns the new tile's data.
+       request accepted in the first cycle after the set is accepted (once
+       ``req_ready`` allows it) hits and returns the new tile's data.
    * - Set tag and the window file
      - Entries read from slot ``k`` are invalidated, so no later request
        reuses a word of the old tile.

@@ -412,11 +412,17 @@ pending write.
   next request.
 - A write to a slot whose tag was cleared waits until every request that hit
   that slot's old tile has finished its last bank read.
-- A set tag waits until every earlier write has reached its bank. It then takes
-  effect for requests at the tag stage from the next cycle on, and invalidates
-  the window file entries read from that slot.
-- A clear tag takes effect at once for later requests and invalidates the
-  window file entries read from that slot.
+- A set tag waits until every earlier write has reached its bank. It then
+  takes effect and invalidates the window file entries read from that slot.
+- A clear tag takes effect when it reaches the head of the queue, and
+  invalidates the window file entries read from that slot.
+- A tag command (set or clear) accepted at an edge applies to every request
+  accepted at a later edge, and to no request accepted at that edge or
+  before. To keep this order, ``req_ready`` is 0 from the cycle after a tag
+  command is accepted until the cycle after it has taken effect.
+- Fields that a command does not use (``fill_addr`` bits 11:2 and
+  ``fill_data`` bits 63:14 of a set tag, all but ``fill_addr`` bits 1:0 of a
+  clear tag, and both fields of a no-operation) are ignored.
 
 A write to a slot whose tag is valid is allowed, but the order with requests in
 flight is free: such a request, and later ones until the slot's tag next
@@ -471,7 +477,8 @@ held in the cycle before:
 - the direction queue, nine entries including its head, has more free entries
   (counting an entry that leaves in that cycle) than the requests in stages 0
   to 6 plus the one accepted in that cycle plus one;
-- the fill port asks for no bubble;
+- the fill port asks for no bubble, and no tag command is waiting to take
+  effect;
 - the core is not in reset.
 
 With resident conflict-free requests, ``out_ready`` at 1 and no fills,
@@ -485,6 +492,10 @@ chroma fetch keeps a directory with each entry's slot and address and a valid
 bit. For the request at the head of the direction queue it lists the chroma
 words that its lanes' taps need: in each window row, the words that cover the
 tap columns of both sites in that row. A row needs at most three words.
+
+A word is needed when it holds at least one tap column of a lane in that
+row; a word between two needed words that holds no tap is not read. A miss or
+malformed request needs no word and holds stage 7 for one beat.
 
 A needed word that the directory holds is a hit. The other words of a bank
 take, from left to right, the lowest-numbered entries of that bank that hold
