@@ -461,7 +461,10 @@ Pipeline
    * - 16
      - result register drives ``out_*``
 
-A request that meets no conflict returns 16 cycles after it was accepted.
+A request accepted at edge ``n`` that meets no conflict has its result on
+``out_*`` from edge ``n + 16``, so ``out_valid`` rises 16 cycles after
+acceptance and the beat can be taken at edge ``n + 17``. The latency figure
+counts the 16 cycles from acceptance to the result at the pins.
 Results leave in request order, misses included. The front end (stages 0 to 6)
 and the back end (stages 8 to 16) never stall. Stage 7 is the only stage of
 variable length, and the direction queue ahead of it absorbs the difference.
