@@ -1,0 +1,937 @@
+# Perdita-TXS test vector generator
+
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from txs_model import (  # noqa: E402
+    BANKS, CHROMA_HEIGHT, CHROMA_WIDTH, D45, D135, FILL_CLEAR_TAG, FILL_NOP, FILL_SET_TAG,
+    FILL_WRITE, H, ISO, KERNEL_NAMES, TILE_HEIGHT, TILE_RANGE, TILE_WIDTH, V,
+    ConfigSet, Directory, Request, Sampler, check_case, chroma_location, chroma_words_of_tile,
+    luma_location, luma_words_of_tile, needed_chroma_words, pack_chroma, pack_luma, write_hex)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+SITES = 2
+MASK64 = (1 << 64) - 1
+
+# Idle cycles before the first request after the tiles of a phase are loaded
+MARGIN_GAP = 16
+
+TEST_NAMES = ("workload", "uncontended", "peak", "backpressure", "conflict", "fills", "misses",
+              "commit", "reset_core", "reset_ring", "reset_both", "border")
+
+
+def mix(*values):
+    state = 0x243F6A8885A308D3
+    for value in values:
+        state = (state ^ (value & MASK64)) & MASK64
+        state = ((state ^ (state >> 30)) * 0xBF58476D1CE4E5B9) & MASK64
+        state = ((state ^ (state >> 27)) * 0x94D049BB133111EB) & MASK64
+        state ^= state >> 31
+    return state
+
+
+def clip(value):
+    return min(max(value, 0), 1023)
+
+
+# Synthetic surface
+
+EDGE_CLASSES = {"edge_h": H, "edge_v": V, "edge_d45": D45, "edge_d135": D135}
+
+MIXED = {"flat": 4, "ramp": 2, "edge_h": 2, "edge_v": 2, "edge_d45": 2, "edge_d135": 2,
+         "noise": 1, "checker": 1, "chevron": 1, "extreme": 1}
+WORKLOAD = ["flat", "edge_h", "ramp", "edge_v", "flat", "edge_d45", "noise", "edge_d135"]
+HORIZONTAL = {"stripes_h": 1}
+VERTICAL = {"edge_v": 3, "stripes_v": 2}
+CONFLICT = {"stripes_v": 3, "edge_d45": 2, "edge_d135": 2, "chevron": 2, "checker": 1}
+
+RAMP_SLOPES = [(1, 1), (2, 1), (1, 2), (1, -2), (2, -1), (-1, 1), (1, 0), (0, 1), (3, -1), (-2, 2)]
+
+
+class Surface:
+    """Luma and chroma over global sample coordinates, in square luma blocks."""
+
+    def __init__(self, seed, weights, block=16, pattern=None):
+        self.seed = seed
+        self.block_size = block
+        self.pattern = pattern
+        self.names = sorted(weights)
+        self.weights = [weights[name] for name in self.names]
+        self.blocks = {}
+
+    def block(self, x, y):
+        key = (x // self.block_size, y // self.block_size)
+        if key not in self.blocks:
+            rng = random.Random(mix(self.seed, key[0], key[1]))
+            self.blocks[key] = self.make_block(rng, key)
+        return self.blocks[key]
+
+    def make_block(self, rng, key):
+        if self.pattern:
+            kind = self.pattern[(key[0] + 3 * key[1]) % len(self.pattern)]
+        else:
+            kind = rng.choices(self.names, self.weights)[0]
+        block = {"kind": kind, "noise": 0, "origin": (key[0] * self.block_size, key[1] * self.block_size)}
+        if kind == "flat":
+            block["luma"] = rng.randint(40, 980)
+            block["noise"] = rng.choice([0, 0, 1, 2])
+            block["chroma"] = (rng.randint(16, 1007), rng.randint(16, 1007))
+        elif kind == "ramp":
+            block["slope"] = rng.choice(RAMP_SLOPES)
+            block["scale"] = rng.choice([1, 2, 3])
+            block["luma"] = rng.randint(300, 700)
+            block["chroma"] = (rng.randint(300, 700), rng.randint(300, 700))
+        elif kind != "noise":
+            self.make_edge(rng, kind, block)
+        return block
+
+    def make_edge(self, rng, kind, block):
+        block["orientation"] = EDGE_CLASSES.get(kind, rng.choice([H, V, D45, D135]))
+        block["profile"] = rng.choice(["step", "stripes", "line"])
+        block["period"] = rng.randint(2, 7)
+        block["offset"] = rng.randint(0, 13)
+        block["centre"] = block["origin"][0] + rng.randint(4, 11)
+        if kind.startswith("stripes"):
+            block["orientation"] = H if kind == "stripes_h" else V
+            block["profile"] = "stripes"
+        if kind == "checker":
+            block["profile"] = "stripes"
+            block["offset"] = 0
+        if kind == "extreme":
+            block["lows"] = (rng.randint(0, 6), rng.randint(0, 6), rng.randint(0, 6))
+            block["highs"] = (rng.randint(1017, 1023), rng.randint(1017, 1023), rng.randint(1017, 1023))
+        else:
+            low = rng.randint(20, 450)
+            block["lows"] = (low, rng.randint(20, 1000), rng.randint(20, 1000))
+            block["highs"] = (low + rng.randint(120, 550), rng.randint(20, 1000), rng.randint(20, 1000))
+        if kind.startswith("edge") or kind == "chevron":
+            block["noise"] = rng.choice([0, 0, 1, 3])
+
+        # Place a step edge near the block centre, whatever its orientation
+        half = self.block_size // 2
+        block["step"] = self.coordinate(block, block["origin"][0] + half, block["origin"][1] + half) + block["offset"] - 6
+
+    def coordinate(self, block, x, y):
+        orientation = block["orientation"]
+        if block["kind"] == "chevron":
+            distance = abs(x - block["centre"])
+            return y + distance if orientation in (H, D45) else y - distance
+        if block["kind"] == "checker":
+            step = 1 + block["period"] % 2
+            return (x // step + y // step) * block["period"]
+        return {H: y, V: x, D45: x + y, D135: x - y}[orientation]
+
+    def profile(self, block, t, channel):
+        low, high = block["lows"][channel], block["highs"][channel]
+        period = block["period"]
+        if block["profile"] == "step":
+            return high if t >= block["step"] else low
+        if block["profile"] == "line":
+            return high if (t - block["offset"]) % (2 * period + 2) < 2 else low
+        return high if ((t - block["offset"]) // period) % 2 else low
+
+    def noise(self, block, x, y, channel):
+        amplitude = block["noise"]
+        if not amplitude:
+            return 0
+        return mix(self.seed, x, y, channel, 7) % (2 * amplitude + 1) - amplitude
+
+    def luma(self, x, y):
+        block = self.block(x, y)
+        kind = block["kind"]
+        if kind == "flat":
+            value = block["luma"]
+        elif kind == "ramp":
+            slope_x, slope_y = block["slope"]
+            local_x, local_y = x - block["origin"][0], y - block["origin"][1]
+            value = block["luma"] + block["scale"] * (slope_x * local_x + slope_y * local_y)
+        elif kind == "noise":
+            value = mix(self.seed, x, y, 11) % 1024
+        else:
+            value = self.profile(block, self.coordinate(block, x, y), 0)
+        return clip(value + self.noise(block, x, y, 0))
+
+    def chroma(self, u, v):
+        x, y = 2 * u, 2 * v
+        block = self.block(x, y)
+        kind = block["kind"]
+        if kind == "flat":
+            pair = block["chroma"]
+        elif kind == "ramp":
+            slope_x, slope_y = block["slope"]
+            local = slope_x * (x - block["origin"][0]) + slope_y * (y - block["origin"][1])
+            pair = (block["chroma"][0] + 2 * local, block["chroma"][1] - 2 * local)
+        elif kind == "noise":
+            pair = (mix(self.seed, u, v, 13) % 1024, mix(self.seed, u, v, 17) % 1024)
+        else:
+            t = self.coordinate(block, x, y)
+            pair = (self.profile(block, t, 1), self.profile(block, t, 2))
+        return (clip(pair[0] + self.noise(block, x, y, 1)), clip(pair[1] + self.noise(block, x, y, 2)))
+
+    def kind_at(self, x, y):
+        return self.block(x, y)["kind"]
+
+    # Memory words of one tile
+
+    def luma_word(self, tile, y, word):
+        base_x, base_y = TILE_WIDTH * tile[0], TILE_HEIGHT * tile[1]
+        samples = [self.luma(base_x + 6 * word + k, base_y + y) for k in range(6)]
+        return pack_luma(samples, mix(self.seed, tile[0], tile[1], y, word, 1) & 0xF)
+
+    def chroma_word(self, tile, v, word):
+        base_u, base_v = CHROMA_WIDTH * tile[0], CHROMA_HEIGHT * tile[1]
+        pairs = [self.chroma(base_u + 3 * word + k, base_v + v) for k in range(3)]
+        return pack_chroma(pairs, mix(self.seed, tile[0], tile[1], v, word, 2) & 0xF)
+
+
+def content_class(surface, request, site=0):
+    """Content class under a site's luma window centre, for the rate tables."""
+    x = TILE_WIDTH * request.tx + 2 * (request.sx + site)
+    y = TILE_HEIGHT * request.ty + 2 * request.sy
+    return surface.kind_at(x, y)
+
+
+# Configuration sets
+
+def lagrange(t):
+    nodes = (-1, 0, 1, 2)
+    weights = []
+    for node in nodes:
+        weight = 1.0
+        for other in nodes:
+            if other != node:
+                weight *= (t - other) / (node - other)
+        weights.append(weight)
+    return weights
+
+
+def to_fixed(weights, total=64):
+    values = [int(round(64 * weight)) for weight in weights]
+    values[values.index(max(values))] += total - sum(values)
+    return values
+
+
+def smooth_set(rng, threshold, gain, perturb=3, extremes=0):
+    coefficients = []
+    for kernel in range(4):
+        rows = []
+        for phase in range(4):
+            dy, dx = phase // 2, phase % 2
+            offset_u, offset_v = (dx - 0.5) / 2, (dy - 0.5) / 2
+            t = {H: offset_u, V: offset_v, D45: (offset_v - offset_u) / 2,
+                 D135: (offset_u + offset_v) / 2}[kernel]
+            rows.append(to_fixed(lagrange(t)))
+        coefficients.append(rows)
+    coefficients.append(ConfigSet.reset().kernel_coefficients(ISO))
+    for kernel in range(5):
+        for phase in range(4):
+            for tap in range(4):
+                value = coefficients[kernel][phase][tap] + rng.randint(-perturb, perturb)
+                coefficients[kernel][phase][tap] = max(-128, min(127, value))
+    for _ in range(extremes):
+        kernel, phase, tap = rng.randrange(5), rng.randrange(4), rng.randrange(4)
+        coefficients[kernel][phase][tap] = rng.choice([-128, 127, -100, 110])
+    return ConfigSet.build(coefficients, threshold, gain, rng.randrange(4))
+
+
+# Case under construction
+
+class Case:
+    def __init__(self, name, sets, seed):
+        self.name = name
+        self.sets = sets
+        self.rng = random.Random(seed)
+        self.sampler = Sampler(SITES)
+        self.fills = []
+        self.requests = []
+        self.results = [[] for _ in sets]
+        self.footprints = []
+        self.surfaces = {}
+        self.default_surface = None
+        self.last_tag_fill = -1
+
+    # Surfaces by tile
+
+    def surface(self, tile):
+        return self.surfaces.get(tile, self.default_surface)
+
+    # Fill port
+
+    def fill(self, command, address=0, data=0, gap=0, wait_req=0):
+        if command == FILL_WRITE and (address >> 8) < BANKS:
+            slot = (address & 0xFF) >> 6
+            if self.sampler.tags[slot] is not None:
+                raise RuntimeError("%s: write to slot %d while its tag is valid" % (self.name, slot))
+        if command in (FILL_SET_TAG, FILL_CLEAR_TAG):
+            self.last_tag_fill = len(self.fills)
+        self.fills.append({"command": command, "address": address & 0xFFF, "data": data & MASK64,
+                           "gap": gap, "wait_req": wait_req})
+        self.sampler.fill(command, address, data)
+        return len(self.fills) - 1
+
+    def nop(self, gap=0, wait_req=0):
+        junk = mix(len(self.fills), 3)
+        return self.fill(FILL_NOP, junk & 0xFFF, junk >> 3, gap, wait_req)
+
+    def set_tag(self, slot, tile, gap=0, wait_req=0, junk=False):
+        address, data = slot, tile[0] | (tile[1] << 7)
+        if junk:
+            noise = mix(len(self.fills), slot, 5)
+            address |= noise & 0xFFC
+            data |= (noise >> 12) << 14
+        return self.fill(FILL_SET_TAG, address, data, gap, wait_req)
+
+    def clear_tag(self, slot, gap=0, wait_req=0, junk=False):
+        address, data = slot, 0
+        if junk:
+            noise = mix(len(self.fills), slot, 9)
+            address |= noise & 0xFFC
+            data = noise >> 12
+        return self.fill(FILL_CLEAR_TAG, address, data, gap, wait_req)
+
+    def settle(self, wait_req=0):
+        """Two no-operation transfers, so that a tag command has left the queue."""
+        self.nop(wait_req=wait_req)
+        self.nop(wait_req=wait_req)
+        return len(self.fills)
+
+    def write_words(self, slot, tile, words, gap=0, wait_req=0, surface=None, limit=None):
+        """Write (memory, row, word column) words of a tile into a slot, rotating over the banks."""
+        surface = surface or self.surface(tile)
+        by_bank = {}
+        for memory, row, column in words:
+            if memory == "luma":
+                bank, address = luma_location(slot, 6 * column, row)
+                data = surface.luma_word(tile, row, column)
+            else:
+                bank, address = chroma_location(slot, 3 * column, row)
+                data = surface.chroma_word(tile, row, column)
+            by_bank.setdefault(bank, []).append((address, data))
+        for bank in by_bank:
+            by_bank[bank].sort()
+        rounds = max((len(entries) for entries in by_bank.values()), default=0)
+        ordered = []
+        for round_index in range(rounds):
+            for bank in range(BANKS):
+                if round_index < len(by_bank.get(bank, [])):
+                    address, data = by_bank[bank][round_index]
+                    ordered.append(((bank << 8) | address, data))
+        return [self.fill(FILL_WRITE, address, data, gap, wait_req) for address, data in ordered[:limit]]
+
+    def load(self, assignments, windows, wait_req=0, full=(), gap=0):
+        """Write each assigned tile's words and set the tags."""
+        for slot, tile in sorted(assignments.items()):
+            words = all_words() if tile in full else windows.get(tile, set())
+            self.write_words(slot, tile, sorted(words), gap, wait_req)
+        for slot, tile in sorted(assignments.items()):
+            self.set_tag(slot, tile, wait_req=wait_req)
+
+    # Request port
+
+    def request(self, tx, ty, sx, sy, gap=0, wait_fill=0):
+        tag = len(self.requests)
+        request = Request(tag, tx % TILE_RANGE, ty % TILE_RANGE, sx, sy)
+        word = request.encode()
+        self.requests.append({"word": word, "gap": gap, "wait_fill": wait_fill})
+        for index, config in enumerate(self.sets):
+            self.results[index].append(self.sampler.request(request, config))
+        touched = [] if request.malformed(SITES) else request.touched_tiles(SITES)
+        slots = {tile: self.sampler.slot_of(tile) for tile in touched}
+        self.footprints.append((set(touched), {slot for slot in slots.values() if slot is not None}))
+        return self.results[0][-1]
+
+    def request_at(self, geometry, gap=0, wait_fill=0):
+        return self.request(*geometry, gap=gap, wait_fill=wait_fill)
+
+    # Determinism
+
+    def verify(self):
+        """Every fill that may land on either side of a request must not change its result.
+
+        A tag command applies to exactly the requests accepted after it, and a
+        write lands before the next set tag of its slot takes effect, so only
+        transfers that the pacing fields leave unordered are checked.
+        """
+        waits_fill = []
+        latest = 0
+        for request in self.requests:
+            latest = max(latest, request["wait_fill"])
+            waits_fill.append(latest)
+        waits_request = []
+        latest = 0
+        for fill in self.fills:
+            latest = max(latest, fill["wait_req"])
+            waits_request.append(latest)
+        for index, (touched, slots) in enumerate(self.footprints):
+            for fill_index in range(waits_fill[index], len(self.fills)):
+                if waits_request[fill_index] > index:
+                    break
+                fill = self.fills[fill_index]
+                command = fill["command"]
+                if command == FILL_WRITE:
+                    bank = fill["address"] >> 8
+                    if bank >= BANKS or ((fill["address"] & 0xFF) >> 6) not in slots:
+                        continue
+                elif command == FILL_SET_TAG:
+                    tile = (fill["data"] & 0x7F, (fill["data"] >> 7) & 0x7F)
+                    if tile not in touched and (fill["address"] & 3) not in slots:
+                        continue
+                elif command == FILL_CLEAR_TAG:
+                    if (fill["address"] & 3) not in slots:
+                        continue
+                else:
+                    continue
+                raise RuntimeError("%s: request %d is not ordered against fill %d" % (self.name, index, fill_index))
+
+    # Output
+
+    def write(self):
+        directory = os.path.join(CASES, self.name)
+        os.makedirs(directory, exist_ok=True)
+        fill_records = [(fill["wait_req"] << 80) | (fill["command"] << 78) | (fill["gap"] << 76)
+                        | (fill["address"] << 64) | fill["data"] for fill in self.fills]
+        write_hex(os.path.join(directory, "fill.hex"), fill_records, 24)
+        request_records = [(request["gap"] << 56) | (request["wait_fill"] << 40) | request["word"]
+                           for request in self.requests]
+        write_hex(os.path.join(directory, "req.hex"), request_records, 16)
+        write_hex(os.path.join(directory, "exp.hex"), [result.record() for result in self.results[0]], 45)
+        alternate = os.path.join(directory, "exp_alt.hex")
+        if len(self.sets) > 1:
+            write_hex(alternate, [result.record() for result in self.results[1]], 45)
+        elif os.path.exists(alternate):
+            os.remove(alternate)
+        ring = [byte for config in self.sets for byte in config.ring_bytes()]
+        write_hex(os.path.join(directory, "cfg.hex"), ring, 2)
+        return directory
+
+    # Summary
+
+    def summary(self):
+        results = self.results[0]
+        misses = sum(result.miss for result in results)
+        kernels = {}
+        for result in results:
+            for kernel in result.kernels:
+                kernels[KERNEL_NAMES[kernel]] = kernels.get(KERNEL_NAMES[kernel], 0) + 1
+        clipped = sum(1 for result in results for pair in result.lanes for value in pair if value in (0, 1023))
+        mix_text = " ".join("%s %d" % (name, kernels.get(name, 0)) for name in KERNEL_NAMES)
+        return "%d fills, %d requests, %d misses, sites: %s, clipped lanes %d" % (
+            len(self.fills), len(self.requests), misses, mix_text, clipped)
+
+
+def all_words():
+    return {("luma", y, w) for y, w in luma_words_of_tile()} | {("chroma", v, w) for v, w in chroma_words_of_tile()}
+
+
+def window_map(sampler, geometries):
+    """Window words by tile for a list of (tx, ty, sx, sy)."""
+    windows = {}
+    for tx, ty, sx, sy in geometries:
+        request = Request(0, tx % TILE_RANGE, ty % TILE_RANGE, sx, sy)
+        if request.malformed(SITES):
+            continue
+        for tile, memory, row, column in sampler.window_words(request):
+            windows.setdefault(tile, set()).add((memory, row, column))
+    return windows
+
+
+def scratch(assignments, surface_of):
+    """A sampler with whole tiles resident, for choosing requests by their kernels."""
+    sampler = Sampler(SITES)
+    for slot, tile in assignments.items():
+        surface = surface_of(tile)
+        for y, w in luma_words_of_tile():
+            bank, address = luma_location(slot, 6 * w, y)
+            sampler.fill(FILL_WRITE, (bank << 8) | address, surface.luma_word(tile, y, w))
+        for v, w in chroma_words_of_tile():
+            bank, address = chroma_location(slot, 3 * w, v)
+            sampler.fill(FILL_WRITE, (bank << 8) | address, surface.chroma_word(tile, v, w))
+        sampler.fill(FILL_SET_TAG, slot, tile[0] | (tile[1] << 7))
+    return sampler
+
+
+# Request positions over a 2 by 2 group of tiles
+
+def group_geometry(origin, u, v):
+    return (origin[0] + u // CHROMA_WIDTH, origin[1] + v // CHROMA_HEIGHT, u % CHROMA_WIDTH, v % CHROMA_HEIGHT)
+
+
+def group_positions():
+    return [(u, v) for v in range(1, 62) for u in range(2, 45, 2)]
+
+
+def group_assignments(origin):
+    return {0: (origin[0], origin[1]), 1: ((origin[0] + 1) % TILE_RANGE, origin[1]),
+            2: (origin[0], (origin[1] + 1) % TILE_RANGE),
+            3: ((origin[0] + 1) % TILE_RANGE, (origin[1] + 1) % TILE_RANGE)}
+
+
+def mixed_geometries(rng, origin, count):
+    """Raster runs across the tile borders and scattered single requests."""
+    geometries = []
+    while len(geometries) < count:
+        if rng.random() < 0.6:
+            v = rng.randint(1, 61)
+            start = rng.randrange(2, 45, 2)
+            length = rng.randint(4, 16)
+            for u in range(start, min(start + 2 * length, 45), 2):
+                geometries.append(group_geometry(origin, u, v))
+        else:
+            u, v = rng.choice(group_positions())
+            geometries.append(group_geometry(origin, u, v))
+    return geometries[:count]
+
+
+def beats_of(case, set_index=0, directory=None):
+    directory = directory or Directory()
+    beats = []
+    for request, result in zip(case.requests, case.results[set_index]):
+        if result.miss:
+            beats.append(1)
+            continue
+        needed = needed_chroma_words(Request.decode(request["word"]), result.kernels, result.slots, SITES)
+        beats.append(directory.fetch(needed)[3])
+    return beats
+
+
+# Tests
+
+def workload_surface():
+    return Surface(1002, {}, pattern=WORKLOAD)
+
+
+def build_workload():
+    config = smooth_set(random.Random(101), threshold=160, gain=24)
+    case = Case("workload", [config], 1001)
+    case.default_surface = workload_surface()
+    tiles = {0: (5, 9), 1: (6, 9), 2: (7, 9), 3: (9, 9)}
+    geometries = []
+    for sy in range(6, 16):
+        for u in range(2, 69, 2):
+            geometries.append((5 + u // 24, 9, u % 24, sy))
+
+    windows = window_map(case.sampler, geometries)
+    case.load(tiles, windows)
+    wait = case.settle()
+    for index, geometry in enumerate(geometries):
+        case.request_at(geometry, gap=MARGIN_GAP if index == 0 else 0, wait_fill=wait)
+
+    # Refill the unused slot at one word every two cycles, sized to the request phase
+    cycles = sum(beats_of(case)) + 17
+    words = min(768, 12 * math.ceil((cycles / 2 + 24) / 12))
+    case.clear_tag(3, wait_req=1)
+    case.write_words(3, (10, 9), all_words(), gap=1, wait_req=1, limit=words)
+    if words == 768:
+        case.set_tag(3, (10, 9), gap=1, wait_req=1)
+    return case
+
+
+def build_uncontended():
+    config = smooth_set(random.Random(201), threshold=96, gain=17)
+    case = Case("uncontended", [config], 2001)
+    case.default_surface = Surface(2002, MIXED)
+    origin = (40, 20)
+    tiles = group_assignments(origin)
+    probe = scratch(tiles, case.surface)
+    directory = Directory()
+    chosen = []
+    positions = group_positions()
+    rng = case.rng
+    while len(chosen) < 48:
+        u, v = rng.choice(positions)
+        if chosen and rng.random() < 0.7:
+            tx, ty, sx, sy = chosen[-1]
+            u = min(max(CHROMA_WIDTH * (tx - origin[0]) + sx + rng.choice([-2, 0, 2]), 2), 44)
+            v = min(max(CHROMA_HEIGHT * (ty - origin[1]) + sy + rng.choice([-1, 0, 0, 1]), 1), 61)
+        geometry = group_geometry(origin, u, v)
+        result = probe.request(Request(0, *geometry), config)
+        trial = Directory()
+        trial.entries = {bank: list(entries) for bank, entries in directory.entries.items()}
+        needed = needed_chroma_words(Request(0, *geometry), result.kernels, result.slots, SITES)
+        if trial.fetch(needed)[3] == 1:
+            directory = trial
+            chosen.append(geometry)
+
+    windows = window_map(case.sampler, chosen)
+    case.load(tiles, windows)
+    wait = case.settle()
+    for geometry in chosen:
+        case.request_at(geometry, gap=24, wait_fill=wait)
+    beats = beats_of(case)
+    assert max(beats) == 1, "uncontended requests must take one beat each"
+    return case
+
+
+def build_peak():
+    config = smooth_set(random.Random(301), threshold=0, gain=63)
+    case = Case("peak", [config], 3001)
+    case.default_surface = Surface(3002, HORIZONTAL, block=1 << 16)
+    tiles = {0: (10, 3), 1: (11, 3), 2: (12, 3), 3: (13, 3)}
+    sweep = [(10 + u // 24, 3, u % 24, 12) for u in range(2, 93, 2)]
+    geometries = sweep + sweep[::-1] + sweep + sweep[::-1]
+
+    case.load(tiles, window_map(case.sampler, geometries))
+    wait = case.settle()
+    for index, geometry in enumerate(geometries):
+        case.request_at(geometry, gap=MARGIN_GAP if index == 0 else 0, wait_fill=wait)
+    beats = beats_of(case)
+    assert all(kernel == H for result in case.results[0] for kernel in result.kernels)
+    assert max(beats[1:]) == 1, "peak requests after the first must take one beat"
+    return case
+
+
+def build_backpressure():
+    rng = random.Random(401)
+    config = smooth_set(rng, threshold=200, gain=40, perturb=30, extremes=6)
+    case = Case("backpressure", [config], 4001)
+    case.default_surface = Surface(4002, MIXED)
+    origin = (60, 70)
+    tiles = group_assignments(origin)
+    geometries = mixed_geometries(case.rng, origin, 200)
+    for index in range(0, 200, 23):
+        geometries[index] = (62, 70, 2 * case.rng.randint(0, 11), case.rng.randint(0, 31))
+    for index in range(11, 200, 37):
+        geometries[index] = (60, 70, 25 + 2 * case.rng.randint(0, 3), case.rng.randint(1, 30))
+
+    case.load(tiles, window_map(case.sampler, geometries))
+    wait = case.settle()
+    for index, geometry in enumerate(geometries):
+        gap = MARGIN_GAP if index == 0 else (case.rng.choice([0, 0, 0, 1, 3]))
+        case.request_at(geometry, gap=gap, wait_fill=wait)
+    return case
+
+
+def build_conflict():
+    config = smooth_set(random.Random(501), threshold=0, gain=9)
+    case = Case("conflict", [config], 5001)
+    case.default_surface = Surface(5002, CONFLICT)
+    origin = (80, 50)
+    tiles = group_assignments(origin)
+    probe = scratch(tiles, case.surface)
+    rng = case.rng
+
+    # Sort the positions by the kernels of their two sites
+    straddles, diagonals, others = [], [], []
+    for u, v in group_positions():
+        geometry = group_geometry(origin, u, v)
+        kernels = probe.request(Request(0, *geometry), config).kernels
+        if kernels == [V, V] and geometry[2] % 3 == 2:
+            straddles.append(geometry)
+        elif all(kernel in (D45, D135) for kernel in kernels):
+            diagonals.append(geometry)
+        else:
+            others.append(geometry)
+
+    # Back-to-back runs of each kind
+    chosen = []
+    pools = [straddles, diagonals, straddles, diagonals, others]
+    while len(chosen) < 200:
+        pool = pools[len(chosen) % len(pools)] if chosen else straddles
+        chosen.extend(rng.choice(pool) for _ in range(rng.randint(4, 9)))
+    chosen = chosen[:200]
+
+    case.load(tiles, window_map(case.sampler, chosen))
+    wait = case.settle()
+    for index, geometry in enumerate(chosen):
+        case.request_at(geometry, gap=MARGIN_GAP if index == 0 else 0, wait_fill=wait)
+    counts = [sum(geometry in pool for geometry in chosen) for pool in (straddles, diagonals)]
+    print("  conflict: %d straddling vertical pairs, %d diagonal pairs, %d beats for %d requests" % (
+        counts[0], counts[1], sum(beats_of(case)), len(chosen)))
+    return case
+
+
+def build_fills():
+    config = smooth_set(random.Random(601), threshold=120, gain=31, perturb=8)
+    case = Case("fills", [config], 6001)
+    mixed = Surface(6002, MIXED)
+    vertical = Surface(6003, VERTICAL)
+    other = Surface(6004, MIXED)
+    case.default_surface = mixed
+    tile_a, tile_b, tile_c, tile_d = (20, 40), (21, 40), (22, 40), (30, 41)
+    tile_e, tile_g = (31, 41), (23, 40)
+    case.surfaces = {tile_a: vertical, tile_b: vertical}
+    rng = case.rng
+
+    # Plan every request
+    stale = [(tile_d[0], tile_d[1], sx, sy) for sy in (10, 11) for sx in (4, 6, 8, 10)]
+    stale_e = [(tile_e[0], tile_e[1], sx, sy) for _, _, sx, sy in stale]
+    old_c = [(tile_c[0], tile_c[1], 2 * rng.randint(1, 10), rng.randint(1, 29)) for _ in range(24)]
+    busy = []
+    for index in range(48):
+        u = rng.choice([s for s in range(2, 45, 2) if s % 3 == 2] if index % 2 else range(2, 45, 2))
+        busy.append((tile_a[0] + u // 24, tile_a[1], u % 24, rng.randint(1, 29)))
+
+    # Walk down the column of tile A whose requests take one beat most often
+    probe = scratch({0: tile_a, 1: tile_b}, case.surface)
+    best = None
+    for sx in [sx for sx in range(2, 21, 2) if sx % 3 != 2]:
+        walk = [(tile_a[0], tile_a[1], sx, sy) for sy in range(2, 28)]
+        directory = Directory()
+        single = 0
+        for geometry in walk:
+            result = probe.request(Request(0, *geometry), config)
+            needed = needed_chroma_words(Request(0, *geometry), result.kernels, result.slots, SITES)
+            single += directory.fetch(needed)[3] == 1
+        if best is None or single > best[0]:
+            best = (single, walk)
+    tail = best[1]
+    # Vertical pairs in one chroma word, each on four words that the window file does not hold
+    sweep = []
+    candidates = []
+    for u in [u for u in range(2, 45, 2) if (u % 24) % 3 != 2]:
+        for sy in range(1, 30):
+            geometry = (tile_a[0] + u // 24, tile_a[1], u % 24, sy)
+            result = probe.request(Request(0, *geometry), config)
+            if result.kernels == [V, V]:
+                candidates.append((geometry, result))
+    directory = Directory()
+    while len(sweep) < 64:
+        rng.shuffle(candidates)
+        for geometry, result in candidates:
+            trial = Directory()
+            trial.entries = {bank: list(entries) for bank, entries in directory.entries.items()}
+            needed = needed_chroma_words(Request(0, *geometry), result.kernels, result.slots, SITES)
+            total, fetch, reads, beats, missing = trial.fetch(needed)
+            if beats == 1 and sorted(missing.values()) == [1, 1, 1, 1]:
+                directory = trial
+                sweep.append(geometry)
+                break
+        else:
+            raise RuntimeError("fills: no vertical pair left for the sweep")
+    tile_h = (41, 41)
+
+    new_g = [(tile_g[0], tile_g[1], sx, 20) for sx in (6, 8, 10, 12)] + [(tile_g[0], tile_g[1], 8, 21)]
+    lowest = list(stale_e)
+
+    windows = window_map(case.sampler, stale + old_c + busy + tail + sweep)
+    case.load({0: tile_a, 1: tile_b, 2: tile_c, 3: tile_d}, windows)
+    wait = case.settle()
+
+    # Window file entries of a refilled slot
+    for index, geometry in enumerate(stale):
+        case.request_at(geometry, gap=MARGIN_GAP if index == 0 else 0, wait_fill=wait)
+    case.clear_tag(3, wait_req=len(case.requests), junk=True)
+    case.write_words(3, tile_e, sorted(window_map(case.sampler, stale_e)[tile_e]), wait_req=len(case.requests))
+    case.set_tag(3, tile_e, junk=True)
+    wait = case.settle()
+    for index, geometry in enumerate(stale_e):
+        case.request_at(geometry, gap=MARGIN_GAP if index == 0 else 0, wait_fill=wait)
+
+    # Writes to a slot cleared behind requests in flight
+    for geometry in old_c:
+        case.request_at(geometry)
+    start = case.clear_tag(2, wait_req=len(case.requests), junk=True)
+    words = sorted(window_map(case.sampler, new_g)[tile_g])
+    early, late = words[:-3], words[-3:]
+    writes = len(early) + 4
+    for index, geometry in enumerate(busy):
+        if index == len(busy) // 2:
+            for bank in (12, 13, 14, 15):
+                alias = rng.randrange(64)
+                case.fill(FILL_WRITE, (bank << 8) | alias, mix(bank, alias))
+        chunk = early[index * len(early) // len(busy):(index + 1) * len(early) // len(busy)]
+        case.write_words(2, tile_g, chunk)
+        progress = start + 1 + (index * writes) // len(busy)
+        case.request_at(geometry, wait_fill=progress)
+    case.requests[-1]["wait_fill"] = len(case.fills)
+
+    # Last words and the set tag while requests to other tiles go every cycle
+    first_tail = len(case.requests)
+    for geometry in tail:
+        case.request_at(geometry)
+    case.write_words(2, tile_g, late, wait_req=first_tail + len(tail) - 4)
+    set_index = case.set_tag(2, tile_g, wait_req=first_tail + len(tail) - 1, junk=True)
+    for geometry in new_g:
+        case.request_at(geometry, wait_fill=set_index + 1)
+    tail_beats = beats_of(case)[first_tail:first_tail + len(tail)]
+    print("  fills: tail of %d requests, %d take one beat" % (len(tail), tail_beats.count(1)))
+
+    # Lowest slot wins when two slots hold one tile, each tag change right before its requests
+    case.clear_tag(2, wait_req=len(case.requests))
+    case.write_words(2, tile_e, sorted(window_map(case.sampler, lowest)[tile_e]),
+                     wait_req=len(case.requests), surface=other)
+    set_index = case.set_tag(2, tile_e)
+    for geometry in lowest:
+        case.request_at(geometry, wait_fill=set_index + 1)
+    clear_index = case.clear_tag(2, wait_req=len(case.requests))
+    for geometry in lowest:
+        case.request_at(geometry, wait_fill=clear_index + 1)
+    clear_index = case.clear_tag(3, wait_req=len(case.requests))
+    for geometry in lowest[:4] + busy[:4]:
+        case.request_at(geometry, wait_fill=clear_index + 1)
+
+    # Back-to-back writes to one chroma bank, then one luma bank, of a free slot under vertical pairs
+    first = len(case.requests)
+    for geometry in sweep:
+        case.request_at(geometry)
+    chroma_words = [("chroma", v, 0) for v in range(0, CHROMA_HEIGHT, 4)]
+    luma_words = [("luma", y, 0) for y in range(0, 24, 4)]
+    case.write_words(3, tile_h, chroma_words, wait_req=first + 4)
+    case.write_words(3, tile_h, luma_words, wait_req=first + 4)
+    sweep_beats = beats_of(case, directory=Directory())[first:]
+    print("  fills: sweep of %d vertical pairs, %d take one beat" % (len(sweep), sweep_beats.count(1)))
+    return case
+
+
+def build_misses():
+    config = smooth_set(random.Random(701), threshold=0x1234, gain=50, perturb=12)
+    case = Case("misses", [config], 7001)
+    case.default_surface = Surface(7002, MIXED)
+    rng = case.rng
+    tile_a, tile_b, tile_c, tile_d = (3, 5), (4, 5), (3, 6), (100, 77)
+
+    hits = [(3, 5, 2 * rng.randint(1, 10), rng.randint(1, 29)) for _ in range(30)]
+    hits += [(3, 5, 22, rng.randint(1, 29)) for _ in range(4)]
+    hits += [(3, 5, 2 * rng.randint(1, 10), 30 + rng.randint(0, 1)) for _ in range(4)]
+    hits += [(4, 5, 2 * rng.randint(0, 1), rng.randint(1, 29)) for _ in range(4)]
+    hits += [(3, 6, 2 * rng.randint(1, 10), 0) for _ in range(4)]
+    on_d = [(100, 77, 2 * rng.randint(1, 10), rng.randint(1, 29)) for _ in range(8)]
+    outside = [(3, 5, 22, 31), (3, 5, 0, 10), (3, 5, 2, 0), (4, 5, 22, 5), (3, 6, 10, 31),
+               (3, 5, 0, 0), (4, 5, 21 + 1, 30), (3, 6, 0, 31)]
+    flipped = []
+    for bit in range(7):
+        flipped.append((3 ^ (1 << bit), 5, 2 * rng.randint(1, 10), rng.randint(1, 29)))
+        flipped.append((3, 5 ^ (1 << bit), 2 * rng.randint(1, 10), rng.randint(1, 29)))
+        flipped.append((100 ^ (1 << bit), 77, 2 * rng.randint(1, 10), rng.randint(1, 29)))
+        flipped.append((100, 77 ^ (1 << bit), 2 * rng.randint(1, 10), rng.randint(1, 29)))
+    malformed = [(3, 5, sx, rng.randint(0, 31)) for sx in range(24, 32)]
+    malformed += [(3, 5, 2 * rng.randint(0, 11) + 1, rng.randint(1, 29)) for _ in range(10)]
+
+    case.load({0: tile_a, 1: tile_b, 2: tile_c, 3: tile_d}, window_map(case.sampler, hits + on_d))
+    wait = case.settle()
+    pool = hits + outside + flipped + malformed + on_d
+    rng.shuffle(pool)
+    for index, geometry in enumerate(pool):
+        case.request_at(geometry, gap=MARGIN_GAP if index == 0 else rng.choice([0, 0, 0, 2]), wait_fill=wait)
+    for geometry in outside + malformed:
+        case.request_at(geometry)
+
+    # Tile cleared, then set again over the same words, each right before its requests
+    clear_index = case.clear_tag(3, wait_req=len(case.requests))
+    for geometry in on_d + hits[:8]:
+        case.request_at(geometry, wait_fill=clear_index + 1)
+    set_index = case.set_tag(3, tile_d, wait_req=len(case.requests))
+    for geometry in on_d:
+        case.request_at(geometry, wait_fill=set_index + 1)
+    return case
+
+
+def build_two_set_case(name, seed, origin, count, threshold, gain):
+    rng = random.Random(seed)
+    programmed = smooth_set(rng, threshold=threshold, gain=gain, perturb=10, extremes=2)
+    case = Case(name, [ConfigSet.reset(), programmed], seed + 1)
+    case.default_surface = Surface(seed + 2, MIXED)
+    tiles = group_assignments(origin)
+    geometries = mixed_geometries(case.rng, origin, count)
+    case.load(tiles, window_map(case.sampler, geometries))
+    wait = case.settle()
+    for index, geometry in enumerate(geometries):
+        case.request_at(geometry, gap=MARGIN_GAP if index == 0 else 0, wait_fill=wait)
+    return case
+
+
+def build_border():
+    config = smooth_set(random.Random(1201), threshold=200, gain=12, perturb=6)
+    case = Case("border", [config], 12001)
+    case.default_surface = Surface(12002, MIXED)
+    rng = case.rng
+    phases = [
+        {0: (0, 0), 1: (127, 0), 2: (0, 127), 3: (127, 127)},
+        {0: (0, 0), 1: (1, 0), 2: (0, 127), 3: (1, 127)},
+        {0: (0, 0), 1: (1, 0), 2: (0, 1), 3: (1, 1)},
+        {0: (0, 0), 1: (127, 0), 2: (0, 1), 3: (127, 1)},
+    ]
+
+    # Requests that cross a tile border, all four-tile corners first
+    plans = []
+    for assignments in phases:
+        resident = set(assignments.values())
+        crossing = []
+        corners = []
+        misses = []
+        for tile in sorted(resident):
+            for sy in range(32):
+                for sx in range(0, 24, 2):
+                    request = Request(0, tile[0], tile[1], sx, sy)
+                    touched = request.touched_tiles(SITES)
+                    if len(touched) == 1:
+                        continue
+                    if not set(touched) <= resident:
+                        misses.append((tile[0], tile[1], sx, sy))
+                    elif len(touched) == 4:
+                        corners.append((tile[0], tile[1], sx, sy))
+                    else:
+                        crossing.append((tile[0], tile[1], sx, sy))
+        plan = rng.sample(corners, min(12, len(corners))) + rng.sample(crossing, 36) + rng.sample(misses, 4)
+        rng.shuffle(plan)
+        plans.append(plan)
+
+    # Words of each tile over every phase in which it is resident
+    windows = {}
+    probe = Sampler(SITES)
+    for assignments, plan in zip(phases, plans):
+        resident = set(assignments.values())
+        hits = [geometry for geometry in plan
+                if set(Request(0, *geometry).touched_tiles(SITES)) <= resident]
+        for tile, words in window_map(probe, hits).items():
+            windows.setdefault(tile, set()).update(words)
+
+    loaded = {}
+    for phase_index, (assignments, plan) in enumerate(zip(phases, plans)):
+        changed = {slot: tile for slot, tile in assignments.items() if loaded.get(slot) != tile}
+        after = len(case.requests)
+        for slot in sorted(changed):
+            if slot in loaded:
+                case.clear_tag(slot, wait_req=after)
+        for slot, tile in sorted(changed.items()):
+            case.write_words(slot, tile, sorted(windows[tile]), wait_req=after)
+        for slot, tile in sorted(changed.items()):
+            case.set_tag(slot, tile, wait_req=after)
+        loaded.update(changed)
+        wait = case.settle(wait_req=after)
+        for index, geometry in enumerate(plan):
+            case.request_at(geometry, gap=MARGIN_GAP if index == 0 else 0, wait_fill=wait)
+    return case
+
+
+BUILDERS = {
+    "workload": build_workload,
+    "uncontended": build_uncontended,
+    "peak": build_peak,
+    "backpressure": build_backpressure,
+    "conflict": build_conflict,
+    "fills": build_fills,
+    "misses": build_misses,
+    "commit": lambda: build_two_set_case("commit", 8000, (126, 126), 260, 300, 45),
+    "reset_core": lambda: build_two_set_case("reset_core", 9000, (33, 90), 200, 180, 20),
+    "reset_ring": lambda: build_two_set_case("reset_ring", 10000, (70, 15), 200, 0x0100, 63),
+    "reset_both": lambda: build_two_set_case("reset_both", 11000, (111, 64), 200, 80, 5),
+    "border": build_border,
+}
+
+
+def main(names):
+    failures = 0
+    for name in names or TEST_NAMES:
+        print("case %s" % name)
+        case = BUILDERS[name]()
+        case.verify()
+        directory = case.write()
+        print("  %s" % case.summary())
+        if len(case.sets) > 1:
+            same = sum(first == second and not first.miss for first, second in zip(*case.results[:2]))
+            print("  hits equal under both sets: %d" % same)
+        mismatches = check_case(directory, SITES)
+        print("  replay in both extreme orders: %s" % ("pass" if mismatches == 0 else "%d mismatches" % mismatches))
+        failures += mismatches
+    print("cases done, %d mismatches" % failures)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
