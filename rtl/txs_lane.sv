@@ -1,0 +1,140 @@
+// Output pixel lane
+module txs_lane #(
+  parameter int WIDTH = 60
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    active,
+
+  input  logic [3:0]              select_load,
+  input  logic [3:0][2:0]         select_port,
+  input  logic [3:0][1:0]         select_pair,
+  input  logic [5:0][WIDTH-1:0]   read_data,
+
+  input  logic                    request_load,
+  input  logic [2:0]              kernel,
+  input  logic                    set,
+  input  logic signed [12:0]      detail,
+  input  logic [1:0][4:0][3:0][7:0] coefficient,
+  input  logic [1:0][5:0]         gain,
+
+  input  logic                    zero,
+  output logic [19:0]             result
+);
+
+  logic                           lane_clk;
+
+  // Stage 10 tap selects
+  logic [3:0]                     tap_load;
+  logic [3:0][2:0]                tap_port;
+  logic [3:0][1:0]                tap_pair;
+
+  // Stage 11 inputs
+  logic [3:0][9:0]                tap_cb;
+  logic [3:0][9:0]                tap_cr;
+  logic [3:0][7:0]                tap_coefficient;
+  logic [5:0]                     lane_gain;
+  logic signed [12:0]             lane_detail;
+
+  // Stage 12 products
+  logic signed [17:0]             product_cb [4];
+  logic signed [17:0]             product_cr [4];
+  logic signed [18:0]             product_detail;
+
+  // Stage 13 partial sums
+  logic signed [18:0]             partial_cb [2];
+  logic signed [18:0]             partial_cr [2];
+  logic signed [18:0]             correction;
+
+  // Stage 14 rounded totals
+  logic signed [23:0]             total_cb;
+  logic signed [23:0]             total_cr;
+
+  txs_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (active),
+    .scan_en   (scan_en),
+    .gated_clk (lane_clk)
+  );
+
+  // Register the tap selects
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tap_load <= '0;
+    end else begin
+      tap_load <= select_load;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    tap_port <= select_port;
+    tap_pair <= select_pair;
+  end
+
+  // Load each tap from its read port in its beat
+  always_ff @(posedge lane_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (tap_load[k]) begin
+        tap_cb[k] <= read_data[tap_port[k]][20*tap_pair[k] +: 10];
+        tap_cr[k] <= read_data[tap_port[k]][20*tap_pair[k] + 10 +: 10];
+      end
+    end
+  end
+
+  // Load the coefficients, gain and detail term with the last beat
+  always_ff @(posedge lane_clk) begin
+    if (request_load) begin
+      tap_coefficient <= coefficient[set][kernel];
+      lane_gain <= gain[set];
+      lane_detail <= detail;
+    end
+  end
+
+  // Multiply
+  always_ff @(posedge lane_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      product_cb[k] <= $signed({1'b0, tap_cb[k]}) * $signed(tap_coefficient[k]);
+      product_cr[k] <= $signed({1'b0, tap_cr[k]}) * $signed(tap_coefficient[k]);
+    end
+    product_detail <= $signed({1'b0, lane_gain}) * lane_detail;
+  end
+
+  // Add the products in pairs
+  always_ff @(posedge lane_clk) begin
+    partial_cb[0] <= product_cb[0] + product_cb[1];
+    partial_cb[1] <= product_cb[2] + product_cb[3];
+    partial_cr[0] <= product_cr[0] + product_cr[1];
+    partial_cr[1] <= product_cr[2] + product_cr[3];
+    correction <= product_detail;
+  end
+
+  // Form T plus the rounding constant
+  always_ff @(posedge lane_clk) begin
+    total_cb <= 24'sd4 * (24'(partial_cb[0]) + 24'(partial_cb[1])) + 24'(correction) + 24'sd128;
+    total_cr <= 24'sd4 * (24'(partial_cr[0]) + 24'(partial_cr[1])) + 24'(correction) + 24'sd128;
+  end
+
+  // Shift, clip to ten bits and zero a miss
+  function automatic logic [9:0] clip(input logic signed [23:0] total);
+    logic signed [15:0] shifted;
+
+    shifted = 16'(total >>> 8);
+    if (shifted < 0) begin
+      clip = 10'd0;
+    end else if (shifted > 16'sd1023) begin
+      clip = 10'd1023;
+    end else begin
+      clip = shifted[9:0];
+    end
+  endfunction
+
+  always_ff @(posedge lane_clk) begin
+    if (zero) begin
+      result <= '0;
+    end else begin
+      result <= {clip(total_cr), clip(total_cb)};
+    end
+  end
+
+endmodule
