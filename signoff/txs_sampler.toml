@@ -1,0 +1,45 @@
+# Perdita-TXS sampler, implementation settings
+include = "signoff/txs_sampler.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/txs_sampler/1_synth.v"
+def = "build/txs_sampler/6_final.def"
+gds = "build/txs_sampler/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/txs_sampler_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txs_sampler_shift.sdc"]
+
+# SRAM: the kit's macro with the project's read-before-write model
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode takes the resets straight from the pins during scan shift"
+
+[power]
+workload = "test=workload"
