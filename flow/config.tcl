@@ -1,0 +1,86 @@
+# Perdita-TXS layout settings
+
+# Design and kit
+set design txs_sampler
+set build_dir [expr {[info exists env(BUILD_DIR)] ? $env(BUILD_DIR) : "build/txs_sampler"}]
+set threads [expr {[info exists env(THREADS)] ? $env(THREADS) : 8}]
+set platform $env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set site asap7sc7p5t
+set vt_flavours {LVT SLVT RVT}
+set sram_master fakeram_256x64
+set corner_tags {slow SS fast FF}
+set func_sdc constraints/txs_sampler_func.sdc
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# Floorplan
+set start_utilization 0.62
+set aspect_ratio 1.6
+set die_margin 1.08
+set sram_columns 4
+set sram_rows 3
+set bank_channel 10.0
+# Stacked SRAMs stand apart by whole M4 tracks, so that wires to the lowest pin
+# of one keep their spacing to the one below
+set sram_gap 0.48
+set halo_x 0.54
+set halo_y 1.08
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set min_row_piece 14.0
+set sram_pin_layer M4
+# Instance patterns of the banks; the chroma banks go to the column pair nearer the logic
+set chroma_bank_pattern *chroma*
+set luma_bank_pattern *luma*
+set pin_hor_layer M4
+set pin_ver_layer M5
+set request_pins {req_valid req_ready req_data*}
+set result_pins {out_valid out_ready out_data* out_tag* out_miss}
+set fill_pins {fill_valid fill_ready fill_data* fill_addr* fill_cmd*}
+set south_pins {ring_* core_rst_n scan_en test_mode scan_in* scan_out*}
+# A third of the M7 tracks stays free for the display bus above the block
+set display_band_width 1.92
+set display_band_pitch 5.4
+
+# Power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+set m8_strap_width 1.6
+set m8_strap_spacing 1.0
+set m8_strap_pitch 10.8
+set m9_strap_width 1.6
+set m9_strap_spacing 1.0
+set m9_strap_pitch 21.6
+set stack_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# Scan
+set scan_chains_core 30
+set scan_chains_ring 2
+set scan_chain_limit 600
+set scan_skip_modules {txs_sync_2ff txs_reset_sync}
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Placement
+set place_density 0.70
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* DFFLQ* DHLx* DLLx*}
+# The hold buffers are fractional cells, but few enough to free
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set max_fanout 24
+set setup_margin 0
+
+# Clock tree
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set hold_margin 3
+
+# Routing
+set routing_adjustment 0.25
