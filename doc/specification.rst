@@ -566,3 +566,57 @@ reset synchronizers' outputs from the reset pins. There are 32 chains
 31 on ``ring_clk``, each of at most 600 flops. Clock gates sit on every
 pipeline stage, window file entry, lane and ring group, with their test enable
 on ``scan_en``.
+
+Floorplan
+=========
+
+The outline is sized from the synthesized cell area at a starting
+utilization of 62% and an aspect ratio of 1.6 to 1. The first full-size
+synthesis (run record ``r01``) gave 11,362 um2 of standard cells, and the
+twelve SRAMs take 12 x 16.72 x 42.0 = 8,427 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - core area, (11,362 + 8,427) / 0.62
+     - 31,917 um2
+   * - core, 1.6 : 1
+     - 226.80 x 140.94 um
+   * - die, with a 1.08 um margin (four rows of the power rail pitch)
+     - 228.96 x 143.10 um
+
+The SRAMs form an array of four columns of three in the north-east corner,
+flush with the north and east core edges, 86.88 x 126.96 um from x = 141.0 um.
+The pins of the SRAM are all on its west edge, so each pair of columns faces
+across a 10 um channel, the west column of each pair mirrored (MY). The
+channel holds each bank's address, write-data and read-data registers and its
+hold buffers. The chroma banks and luma banks 0 and 1 stand in the pair nearer
+the logic, luma banks 2 to 7 in the east pair. Stacked SRAMs stand 0.48 um
+apart so that the wires to the lowest pins of one keep their spacing to the one
+below. The 15 um strip south of the array holds standard-cell rows.
+
+The logic fills the west 140 um. Request pins are on the upper half of the
+west edge and result pins on its lower half, beside the lanes. Fill pins are on
+the north edge above the array. Ring, clock, reset and test pins are on the
+south edge, with ``core_clk`` at x = 141 um, where logic and array meet.
+
+Layers and power
+----------------
+
+Signals route on M2 to M7. One third of the M7 tracks is reserved for the
+display bus that runs over the block: vertical M7 routing blockages 1.92 um
+wide every 5.4 um over the whole height (35% of the tracks). M8 (horizontal)
+and M9 (vertical) carry the power grid. The M1 and M2 rails run horizontally
+like M8, so narrow vertical M5 straps on a 5.4 um pitch, between the M7 bands,
+join them through via stacks to M8; over the array the same straps join the
+SRAMs' M4 supply pins.
+
+Clocks
+------
+
+One ``core_clk`` tree serves the flops, the clock gates and the SRAMs' clock
+gates in the bank channels, with each SRAM balanced to its channel registers.
+The tree's trunk is routed on M5 and M6 with double width and spacing.
+``ring_clk`` has its own small tree in the south-west.
