@@ -16,6 +16,16 @@ sdc = ["constraints/txs_sampler_func.sdc"]
 name = "shift"
 sdc = ["constraints/txs_sampler_shift.sdc"]
 
+# Every port in both modes: driver, load, and at least 40% of the period
+# outside, which covers the scan ports in both modes and the functional ports
+# at the scan clock; the locked budgets bind the functional ports in func
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3.0
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 # SRAM: the kit's macro with the project's read-before-write model
 [[macro]]
 name = "fakeram_256x64"
