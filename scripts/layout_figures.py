@@ -1,0 +1,229 @@
+#!/usr/bin/env python3
+"""Layout figures
+
+Reads the final layout (build/txs_sampler/6_final.odb, or 5_route.odb until
+it exists) in the layout tool once for each corner, SS and FF, with
+scripts/layout_figures.tcl. Each session loads that corner's libraries alone,
+reads the final stage's parasitics of that corner (6_final_SS.spef and
+6_final_FF.spef) and times the functional constraints with propagated clocks.
+Where the final stage kept no SPEF for the database, the session extracts the
+routed wires itself with the platform's rcx_patterns.rules and writes
+build/own/figures_CORNER.spef. The figures are:
+
+- utilization: cells and SRAMs over the core area, fillers left out
+- insertion delay and skew of core_clk and ring_clk at their register clock
+  pins at each corner (earliest early and latest late arrival, derates
+  included, skew their difference)
+- the SLVT share of the logic cells, taps and decaps left out (limit 28%)
+- M7 tracks that carry signal or clock metal, vias' M7 pads included, against
+  all vertical M7 tracks of the die (limit two thirds), and signal nets with
+  M7 metal inside the display bands that flow/config.tcl defines (limit none);
+  the bands that the database holds as M7 blockages must match those settings
+- for each of the six read ports of the window file (u_back.u_window): its
+  worst setup slack at each corner and its longest routed net. A port's nets
+  are those that depend on its select registers alone; its outputs are those
+  of them that load a register or a cell that mixes ports, and the slack is
+  that of the worst path through them.
+
+The read-port slack is a report: the one-cycle read is timed, with every
+other path, by the sign-off timing check. The SDC sets no clock-path
+transition limit (set_max_transition -clock_path), so no clock slew is
+measured here.
+
+The table is printed and written to build/own/figures.txt. Exits 1 on a
+violated limit, on a missing input, when a session fails, and on a figure line
+that cannot be read. It was seen to fail on a doctored copy of the final
+database (build/own/bad_figures.odb) in which every RVT logic cell had been
+swapped for its SLVT twin, with an SLVT share of 75.3%.
+"""
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+failures = []
+SLVT_LIMIT = 28.0
+M7_LIMIT = 2.0 / 3.0
+
+
+def stop(text):
+    print("FAIL " + text, flush=True)
+    print("layout figures: FAIL (could not run)", flush=True)
+    sys.exit(1)
+
+
+def read_figures(path, corner):
+    """Read one session's figure lines, refusing any that it does not know."""
+    figures = {"clock": {}, "port": {}, "port_path": {}, "band_net": []}
+    patterns = {
+        "corner": r"corner (\w+) (\S+)$",
+        "parasitics": r"parasitics (\S+)$",
+        "utilization": r"utilization ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)$",
+        "cells": r"cells (\d+) (\d+) (\d+) (\d+) (\d+)$",
+        "clock": r"clock (\w+) (\d+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)$",
+        "m7": r"m7 (\d+) (\d+) (\d+) (\d+) (\d+) (\d+) (\d+) (\d+)$",
+        "band_net": r"band_net (\S+)$",
+        "port": r"port (\d) (\d+) (\d+) (-?[\d.]+) ([\d.]+) (\S+)$",
+        "port_path": r"port_path (\d) (\S+) (\S+)$",
+    }
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        key = line.split(" ", 1)[0]
+        found = re.match(patterns[key], line) if key in patterns else None
+        if not found:
+            stop("%s line %d cannot be read: %r" % (path, number, line[:100]))
+        values = found.groups()
+        if key == "clock":
+            figures["clock"][values[0]] = [int(values[1])] + [float(v) for v in values[2:]]
+        elif key == "port":
+            figures["port"][int(values[0])] = [int(values[1]), int(values[2]), float(values[3]), float(values[4]),
+                                               values[5]]
+        elif key == "port_path":
+            figures["port_path"][int(values[0])] = values[1:]
+        elif key == "band_net":
+            figures["band_net"].append(values[0])
+        else:
+            figures[key] = values
+    for key in ("corner", "parasitics", "utilization", "cells", "m7"):
+        if key not in figures:
+            stop("%s has no %s line" % (path, key))
+    if figures["corner"][0] != corner:
+        stop("%s is for corner %s" % (path, figures["corner"][0]))
+    if sorted(figures["clock"]) != ["core_clk", "ring_clk"]:
+        stop("%s lacks a clock figure" % path)
+    if sorted(figures["port"]) != list(range(6)) or sorted(figures["port_path"]) != list(range(6)):
+        stop("%s lacks a read-port figure" % path)
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("--layout", required=True, help="layout command that runs a Tcl script")
+    parser.add_argument("--build", default="build/txs_sampler")
+    parser.add_argument("--db", help="database to measure in place of the final one")
+    parser.add_argument("--out", default="build/own")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    # Find the layout
+    database = args.db
+    if database is None:
+        for name in ("6_final.odb", "5_route.odb"):
+            if os.path.exists(os.path.join(args.build, name)):
+                database = os.path.join(args.build, name)
+                break
+        else:
+            stop("no 6_final.odb or 5_route.odb in %s" % args.build)
+    if not os.path.exists(database):
+        stop("no database %s" % database)
+    print("layout: %s" % database, flush=True)
+
+    # Measure each corner in a session of its own
+    corners = {}
+    for corner, label in (("slow", "SS"), ("fast", "FF")):
+        path = os.path.join(args.out, "figures_%s.txt" % corner)
+        if os.path.exists(path):
+            os.remove(path)
+        log_path = os.path.join(args.out, "figures_%s.log" % corner)
+        environment = dict(os.environ, FIGURES_CORNER=corner, FIGURES_DB=database, FIGURES_OUT=args.out)
+        environment.pop("FIGURES_SPEF", None)
+        spef = re.sub(r"\.odb$", "_%s.spef" % label, database)
+        if database.endswith("6_final.odb") and os.path.exists(spef) and \
+                os.path.getmtime(spef) >= os.path.getmtime(database):
+            environment["FIGURES_SPEF"] = spef
+            print("parasitics %s: %s from the final stage" % (label, spef), flush=True)
+        else:
+            print("parasitics %s: extracted here, since the final stage kept none for this database" % label,
+                  flush=True)
+        print("run %s: %s scripts/layout_figures.tcl" % (label, args.layout), flush=True)
+        start = time.time()
+        with open(log_path, "w") as log:
+            result = subprocess.run(shlex.split(args.layout) + ["scripts/layout_figures.tcl"], env=environment,
+                                    stdout=log, stderr=subprocess.STDOUT)
+        lines = open(log_path).read().splitlines()
+        errors = [line for line in lines if re.match(r"(Error|\[ERROR)", line)]
+        print("  %.0f s, exit %d, log %s" % (time.time() - start, result.returncode, log_path), flush=True)
+        if result.returncode != 0 or errors or not os.path.exists(path):
+            for line in (errors or lines[-10:]):
+                print("  | " + line)
+            stop("the %s session did not finish" % label)
+        corners[label] = read_figures(path, corner)
+
+    slow, fast = corners["SS"], corners["FF"]
+    rows = []
+
+    def row(name, value_ss, value_ff, limit, ok):
+        result = "" if ok is None else ("pass" if ok else "FAIL")
+        rows.append((name, value_ss, value_ff, limit, result))
+        if ok is False:
+            failures.append(name)
+
+    # Utilization
+    utilization, cell_area, macro_area, core_area = (float(v) for v in slow["utilization"])
+    row("utilization", "%.2f%%" % utilization, "", "", None)
+    row("  cells / SRAMs / core (um2)", "%.0f / %.0f / %.0f" % (cell_area, macro_area, core_area), "", "", None)
+
+    # Clocks
+    for clock in ("core_clk", "ring_clk"):
+        for label, index in (("insertion min", 1), ("insertion mean", 3), ("insertion max", 2), ("skew", 4)):
+            row("%s %s (ps)" % (clock, label), "%.1f" % slow["clock"][clock][index],
+                "%.1f" % fast["clock"][clock][index], "", None)
+        row("%s register clock pins" % clock, "%d" % slow["clock"][clock][0], "%d" % fast["clock"][clock][0], "", None)
+
+    # Threshold mix
+    logic, slvt, lvt, rvt, physical = (int(v) for v in slow["cells"])
+    if logic == 0:
+        stop("no logic cells counted")
+    share = 100.0 * slvt / logic
+    row("SLVT share of logic cells", "%.2f%% (%d of %d)" % (share, slvt, logic), "", "<= %.0f%%" % SLVT_LIMIT,
+        share <= SLVT_LIMIT)
+    row("  LVT / RVT / taps and decaps", "%d / %d / %d" % (lvt, rvt, physical), "", "", None)
+
+    # M7
+    tracks, used, reserved, bands, blockages, matched, nets, in_band = (int(v) for v in slow["m7"])
+    if tracks == 0:
+        stop("no M7 tracks")
+    row("M7 tracks with signal metal", "%.2f%% (%d of %d)" % (100.0 * used / tracks, used, tracks), "",
+        "<= %.2f%%" % (100 * M7_LIMIT), used <= M7_LIMIT * tracks)
+    row("M7 tracks inside the bands", "%.2f%% (%d)" % (100.0 * reserved / tracks, reserved), "", "", None)
+    row("M7 bands in the settings / as blockages", "%d / %d, %d matched" % (bands, blockages, matched), "",
+        "all match", bands > 0 and bands == blockages == matched)
+    row("signal nets with M7 metal in a band", "%d of %d on M7" % (in_band, nets), "", "0", in_band == 0)
+
+    # Read ports
+    for port in range(6):
+        count, outputs, slack_ss, longest, net = slow["port"][port]
+        slack_ff = fast["port"][port][2]
+        row("read port %d worst setup slack (ps)" % port, "%.1f" % slack_ss, "%.1f" % slack_ff, "", None)
+        row("read port %d longest net (um)" % port, "%.2f (%s)" % (longest, net), "", "", None)
+        row("  nets / outputs", "%d / %d" % (count, outputs), "", "", None)
+
+    # Print and write the table
+    header = ("figure", "SS", "FF", "limit", "result")
+    widths = [max(len(str(r[i])) for r in rows + [header]) for i in range(5)]
+    lines = ["Layout figures of %s" % database,
+             "Parasitics: SS %s, FF %s" % (slow["parasitics"][0], fast["parasitics"][0]), ""]
+    lines.append("  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip())
+    lines.append("  ".join("-" * w for w in widths))
+    for entry in rows:
+        lines.append("  ".join(str(v).ljust(w) for v, w in zip(entry, widths)).rstrip())
+    lines.append("")
+    lines.append("Worst read-port paths at SS:")
+    for port in range(6):
+        lines.append("  port %d: %s -> %s" % (port, *slow["port_path"][port]))
+    if slow["band_net"]:
+        lines.append("Signal nets in the M7 bands (first 20): " + " ".join(slow["band_net"]))
+    lines.append("")
+    lines.append("layout figures: %s (%d limits violated)" % ("PASS" if not failures else "FAIL", len(failures)))
+    print("\n".join(lines), flush=True)
+    with open(os.path.join(args.out, "figures.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,284 @@
+# Layout figures at one corner
+
+source flow/config.tcl
+source flow/common.tcl
+
+set corner $env(FIGURES_CORNER)
+set database $env(FIGURES_DB)
+set out_dir $env(FIGURES_OUT)
+set figures [open $out_dir/figures_$corner.txt w]
+
+proc figure {args} {
+    global figures
+    puts $figures [join $args " "]
+    puts "figure: [join $args { }]"
+}
+
+# Load the layout with this corner's libraries alone, so that every arrival
+# belongs to it
+read_libraries [list $corner]
+read_db $database
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+figure corner $corner $database
+
+# Read the final stage's parasitics, or extract the routed wires where it kept none
+if {[info exists env(FIGURES_SPEF)]} {
+    read_spef $env(FIGURES_SPEF)
+    figure parasitics $env(FIGURES_SPEF)
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out_dir/figures_$corner.spef
+    read_spef $out_dir/figures_$corner.spef
+    figure parasitics $out_dir/figures_$corner.spef
+}
+
+# Measure utilization: cells and SRAMs over the core, fillers left out
+set cell_area 0.0
+set macro_area 0.0
+set counts [dict create SL 0 L 0 R 0]
+set physical 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[string match FILLER* $name]} continue
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^(TAPCELL|DECAP)} $name]} {
+        incr physical
+    } elseif {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavour]} {
+        dict incr counts $flavour
+    } else {
+        error "figures: no threshold flavour in $name"
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+figure utilization [format %.2f [expr {100 * ($cell_area + $macro_area) / $core_area}]] \
+    [format %.1f $cell_area] [format %.1f $macro_area] [format %.1f $core_area]
+
+# Count the threshold flavours of the logic cells, taps and decaps left out
+figure cells [expr {[dict get $counts SL] + [dict get $counts L] + [dict get $counts R]}] \
+    [dict get $counts SL] [dict get $counts L] [dict get $counts R] $physical
+
+# Measure insertion delay and skew at the register clock pins of each clock
+foreach clock {core_clk ring_clk} {
+    set early {}
+    set late {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        lappend early [get_property $pin arrival_min_rise]
+        lappend late [get_property $pin arrival_max_rise]
+    }
+    if {![llength $late]} { error "figures: no register clock pins on $clock" }
+    set sum 0.0
+    foreach value $late { set sum [expr {$sum + $value}] }
+    set earliest [tcl::mathfunc::min {*}$early]
+    set latest [tcl::mathfunc::max {*}$late]
+    figure clock $clock [llength $late] [format %.1f $earliest] [format %.1f $latest] \
+        [format %.1f [expr {$sum / [llength $late]}]] [format %.1f [expr {$latest - $earliest}]]
+}
+
+# Find the M7 bands from the settings, as the floorplan places them
+set die [$block getDieArea]
+set first [expr {[$core xMin] / double($dbu) + $m5_strap_offset \
+    + ($m5_strap_pitch + 2 * $m5_strap_width + $m5_strap_spacing) / 2 - $display_band_width / 2}]
+set bands {}
+for {set x $first} {$x + $display_band_width <= [$die xMax] / double($dbu)} {set x [expr {$x + $display_band_pitch}]} {
+    lappend bands [list [expr {round($x * $dbu)}] [expr {round(($x + $display_band_width) * $dbu)}]]
+}
+set m7 [[ord::get_db_tech] findLayer M7]
+set blockages {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m7} { lappend blockages [list [$box xMin] [$box xMax]] }
+}
+set matched 0
+foreach band $bands {
+    foreach blockage $blockages {
+        if {abs([lindex $band 0] - [lindex $blockage 0]) <= 1 && abs([lindex $band 1] - [lindex $blockage 1]) <= 1} {
+            incr matched
+            break
+        }
+    }
+}
+
+# Index the vertical M7 tracks
+set grid [$block findTrackGrid $m7]
+set tracks [lsort -integer -unique [$grid getGridX]]
+set track_first [lindex $tracks 0]
+set track_pitch [expr {[lindex $tracks 1] - $track_first}]
+for {set index 1} {$index < [llength $tracks]} {incr index} {
+    if {[lindex $tracks $index] - [lindex $tracks [expr {$index - 1}]] != $track_pitch} {
+        error "figures: the M7 tracks are not evenly spaced"
+    }
+}
+set reserved 0
+foreach track $tracks {
+    foreach band $bands {
+        if {$track >= [lindex $band 0] && $track <= [lindex $band 1]} {
+            incr reserved
+            break
+        }
+    }
+}
+
+# Collect the M7 shapes of signal and clock nets, vias' M7 pads included
+proc m7_boxes {wire layer} {
+    set boxes {}
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {![$shape isVia]} {
+            if {[$shape getTechLayer] eq $layer} {
+                lappend boxes [list [$shape xMin] [$shape xMax]]
+            }
+            continue
+        }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [[$shape getVia] getTechVia] }
+        if {$via eq "NULL"} { error "figures: a via without a technology via" }
+        lassign [$shape getViaXY] via_x via_y
+        foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq $layer} {
+                lappend boxes [list [expr {$via_x + [$box xMin]}] [expr {$via_x + [$box xMax]}]]
+            }
+        }
+    }
+    return $boxes
+}
+set used [dict create]
+set in_band {}
+set m7_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set boxes [m7_boxes $wire $m7]
+    if {![llength $boxes]} continue
+    incr m7_nets
+    foreach box $boxes {
+        lassign $box x0 x1
+        set low [expr {int(ceil(double($x0 - $track_first) / $track_pitch))}]
+        set high [expr {int(floor(double($x1 - $track_first) / $track_pitch))}]
+        for {set index $low} {$index <= $high} {incr index} { dict set used $index 1 }
+        foreach band $bands {
+            if {$x1 > [lindex $band 0] && $x0 < [lindex $band 1]} {
+                lappend in_band [$net getName]
+                break
+            }
+        }
+    }
+}
+set in_band [lsort -unique $in_band]
+figure m7 [llength $tracks] [dict size $used] $reserved [llength $bands] [llength $blockages] $matched \
+    $m7_nets [llength $in_band]
+foreach name [lrange $in_band 0 19] { figure band_net $name }
+
+# Label each net behind the window file's select registers with the read
+# ports that it depends on
+set labels [dict create]
+set queue {}
+set select_count 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_back\.u_window\.select\\?\[(\d+)\\?\]} [$inst getName] -> index]} continue
+    incr select_count
+    set port [expr {$index / 12}]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        dict set labels $net [expr {1 << $port}]
+        lappend queue $net
+    }
+}
+if {$select_count != 72} { error "figures: $select_count window select registers, 72 expected" }
+proc sequential {inst} {
+    return [regexp {^(SDFH|DFF|ICG|DHL|DLL|fakeram)} [[$inst getMaster] getName]]
+}
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set inst [$load getInst]
+        if {[sequential $inst]} continue
+        set label 0
+        foreach iterm [$inst getITerms] {
+            set input [$iterm getNet]
+            if {![$iterm isOutputSignal] && $input ne "NULL" && [dict exists $labels $input]} {
+                set label [expr {$label | [dict get $labels $input]}]
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            set output [$iterm getNet]
+            if {![$iterm isOutputSignal] || $output eq "NULL"} continue
+            set old [expr {[dict exists $labels $output] ? [dict get $labels $output] : 0}]
+            if {($old | $label) != $old} {
+                dict set labels $output [expr {$old | $label}]
+                lappend queue $output
+            }
+        }
+    }
+}
+
+# A port's output is a net of that port alone whose load is a register or
+# a cell that mixes ports
+proc sta_net {name} {
+    return [get_nets [regsub -all {([][*?\\])} $name {\\\1}]]
+}
+for {set port 0} {$port < 6} {incr port} {
+    set own [expr {1 << $port}]
+    set outputs {}
+    set count 0
+    set longest 0
+    set longest_net ""
+    dict for {net label} $labels {
+        if {$label != $own} continue
+        incr count
+        set wire [$net getWire]
+        if {$wire eq "NULL"} { error "figures: read port $port net [$net getName] is not routed" }
+        set length [$wire getLength]
+        if {$length > $longest} {
+            set longest $length
+            set longest_net [$net getName]
+        }
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            set inst [$load getInst]
+            set mixed [sequential $inst]
+            foreach iterm [$inst getITerms] {
+                set output [$iterm getNet]
+                if {[$iterm isOutputSignal] && $output ne "NULL" && [dict exists $labels $output]
+                    && [dict get $labels $output] != $own} { set mixed 1 }
+            }
+            if {$mixed} {
+                lappend outputs [$net getName]
+                break
+            }
+        }
+    }
+    if {![llength $outputs]} { error "figures: no output nets found for read port $port" }
+    set worst ""
+    foreach path_end [find_timing_paths -through [lmap name $outputs { sta_net $name }] -path_delay max \
+                          -group_path_count 1 -sort_by_slack] {
+        set slack [expr {[$path_end slack] * 1e12}]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set worst_path [list [get_full_name [get_property $path_end startpoint]] \
+                                 [get_full_name [get_property $path_end endpoint]]]
+        }
+    }
+    if {$worst eq ""} { error "figures: no timed path through read port $port" }
+    figure port $port $count [llength $outputs] [format %.1f $worst] \
+        [format %.2f [expr {double($longest) / $dbu}]] $longest_net
+    figure port_path $port {*}$worst_path
+}
+
+close $figures
+puts "figures: written to $out_dir/figures_$corner.txt"
