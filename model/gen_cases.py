@@ -9,9 +9,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from txs_model import (  # noqa: E402
     BANKS, CHROMA_HEIGHT, CHROMA_WIDTH, D45, D135, FILL_CLEAR_TAG, FILL_NOP, FILL_SET_TAG,
-    FILL_WRITE, H, ISO, KERNEL_NAMES, TILE_HEIGHT, TILE_RANGE, TILE_WIDTH, V,
+    FILL_WRITE, H, ISO, KERNEL_NAMES, LUMA_BANKS, TILE_HEIGHT, TILE_RANGE, TILE_WIDTH, V,
     ConfigSet, Directory, Request, Sampler, check_case, chroma_location, chroma_words_of_tile,
-    luma_location, luma_words_of_tile, needed_chroma_words, pack_chroma, pack_luma, write_hex)
+    gradient, luma_location, luma_words_of_tile, needed_chroma_words, pack_chroma, pack_luma, write_hex)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -189,6 +189,19 @@ class Surface:
         return pack_chroma(pairs, mix(self.seed, tile[0], tile[1], v, word, 2) & 0xF)
 
 
+class PatchedSurface(Surface):
+    """A surface with some luma samples replaced, by global coordinates."""
+
+    def __init__(self, base, luma_values):
+        self.__dict__.update(base.__dict__)
+        self.luma_values = luma_values
+
+    def luma(self, x, y):
+        if (x, y) in self.luma_values:
+            return self.luma_values[(x, y)]
+        return Surface.luma(self, x, y)
+
+
 def content_class(surface, request, site=0):
     """Content class under a site's luma window centre, for the rate tables."""
     x = TILE_WIDTH * request.tx + 2 * (request.sx + site)
@@ -254,6 +267,8 @@ class Case:
         self.surfaces = {}
         self.default_surface = None
         self.last_tag_fill = -1
+        self.threshold_plan = []
+        self.beat_counts = None
 
     # Surfaces by tile
 
@@ -405,6 +420,11 @@ class Case:
             write_hex(alternate, [result.record() for result in self.results[1]], 45)
         elif os.path.exists(alternate):
             os.remove(alternate)
+        beats = os.path.join(directory, "beats.hex")
+        if self.beat_counts is not None:
+            write_hex(beats, self.beat_counts, 2)
+        elif os.path.exists(beats):
+            os.remove(beats)
         ring = [byte for config in self.sets for byte in config.ring_bytes()]
         write_hex(os.path.join(directory, "cfg.hex"), ring, 2)
         return directory
@@ -499,6 +519,149 @@ def beats_of(case, set_index=0, directory=None):
     return beats
 
 
+# Luma windows at the isotropic threshold
+
+def weight_step(kernel):
+    """G_H and G_V are multiples of 3, G_D45 and G_D135 of 4."""
+    return 3 if kernel in (H, V) else 4
+
+
+def threshold_targets(threshold):
+    """(highest, lowest, spread) for every direction pair, spread at the threshold and one each side."""
+    targets = []
+    for highest in range(4):
+        for lowest in range(4):
+            if highest == lowest:
+                continue
+            for spread in (threshold - 1, threshold, threshold + 1):
+                if weight_step(highest) == weight_step(lowest) and spread % weight_step(highest):
+                    continue
+                targets.append((highest, lowest, spread))
+    return targets
+
+
+def spread_cost(weights, target, threshold):
+    highest, lowest, spread = target
+    top, bottom = weights[highest], weights[lowest]
+    cost = 4 * abs(top - bottom - spread)
+    for other in range(4):
+        if other in (highest, lowest):
+            continue
+        weight = weights[other]
+        cost += max(0, bottom + 1 - weight) + max(0, weight - top + 1)
+        # Keep the other pairs below the threshold, so that one pair alone decides
+        if spread >= threshold:
+            cost += max(0, weight - bottom - threshold + 1) + max(0, top - weight - threshold + 1)
+    return cost
+
+
+def threshold_window(rng, target, threshold):
+    """A 4 by 6 luma window whose two sites both meet target exactly, found by annealing."""
+    along = {H: lambda r, c: r, V: lambda r, c: c, D45: lambda r, c: r + c, D135: lambda r, c: r - c}
+    amplitude = max(2, threshold // 30)
+    sizes = [1, 1, 1, 2, 3, max(1, amplitude // 4), max(1, amplitude // 2), amplitude]
+
+    def cost(luma):
+        return sum(spread_cost(gradient([row[2 * site:2 * site + 4] for row in luma]), target, threshold)
+                   for site in range(SITES))
+
+    for _ in range(50):
+        # Start from stripes along the lowest direction
+        base = rng.randint(300, 700)
+        luma = [[base + rng.randint(-amplitude, amplitude) for _ in range(6)] for _ in range(4)]
+        for r in range(4):
+            for c in range(6):
+                luma[r][c] += amplitude * (along[target[1]](r, c) % 2) // 2
+        current = cost(luma)
+        temperature = float(amplitude)
+        for _ in range(6000):
+            if current == 0:
+                return luma
+            r, c = rng.randrange(4), rng.randrange(6)
+            old = luma[r][c]
+            luma[r][c] = min(1023, max(0, old + rng.choice(sizes) * rng.choice((-1, 1))))
+            trial = cost(luma)
+            if trial <= current or rng.random() < math.exp((current - trial) / max(temperature, 0.01)):
+                current = trial
+            else:
+                luma[r][c] = old
+            temperature *= 0.9995
+    raise RuntimeError("no luma window for %s at threshold %d" % (target, threshold))
+
+
+def threshold_requests(case, tile, threshold, seed):
+    """Requests in tile whose spread G_max - G_min sits at the threshold, on both sites.
+
+    The windows are written over the tile's surface, apart from each other, so
+    the tile must be resident and its words written after this call.
+    """
+    rng = random.Random(seed)
+    positions = [(sx, sy) for sy in range(1, 30, 2) for sx in range(2, 19, 4)]
+    rng.shuffle(positions)
+    targets = threshold_targets(threshold)
+    if len(targets) > len(positions):
+        raise RuntimeError("too many threshold targets for one tile")
+    values = {}
+    geometries = []
+    plan = []
+    for target, (sx, sy) in zip(targets, positions):
+        luma = threshold_window(rng, target, threshold)
+        for r in range(4):
+            for c in range(6):
+                values[(TILE_WIDTH * tile[0] + 2 * sx - 1 + c, TILE_HEIGHT * tile[1] + 2 * sy - 1 + r)] = luma[r][c]
+        geometries.append((tile[0], tile[1], sx, sy))
+        plan.append(target)
+    case.surfaces[tile] = PatchedSurface(case.surface(tile), values)
+    case.threshold_plan.extend(zip(geometries, plan))
+    return geometries
+
+
+def check_threshold_plan(case, config_index=0):
+    """Every planned window must pick the kernel that its spread calls for."""
+    threshold = case.sets[config_index].threshold
+    planned = dict(case.threshold_plan)
+    checked = 0
+    for request, result in zip(case.requests, case.results[config_index]):
+        decoded = Request.decode(request["word"])
+        geometry = (decoded.tx, decoded.ty, decoded.sx, decoded.sy)
+        if geometry not in planned or result.miss:
+            continue
+        highest, lowest, spread = planned[geometry]
+        wanted = lowest if spread >= threshold else ISO
+        for weights, kernel in zip(result.weights, result.kernels):
+            if max(weights) - min(weights) != spread or kernel != wanted:
+                raise RuntimeError("%s: threshold window %s gives %s, %s" % (case.name, geometry, weights, kernel))
+        checked += 1
+    if checked < len(planned):
+        raise RuntimeError("%s: %d of %d threshold windows requested" % (case.name, checked, len(planned)))
+    print("  %s: %d requests with G_max - G_min at threshold %d or one off" % (case.name, checked, threshold))
+    return checked
+
+
+# Window file allocation patterns
+
+def allocation_patterns(directory, needed):
+    """(bank, entries that hold a needed word, missing words) of each bank whose misses set the fetch beats."""
+    missing = {}
+    held = {}
+    for bank, words in needed.items():
+        entries = directory.entries[bank]
+        held[bank] = frozenset(way for way, entry in enumerate(entries) if entry is not None and entry in words)
+        missing[bank] = sum(word not in entries for word in words)
+    most = max(missing.values(), default=0)
+    return {(bank, held[bank], count) for bank, count in missing.items() if count and count == most}
+
+
+def all_allocation_patterns():
+    patterns = set()
+    for bank in range(LUMA_BANKS, BANKS):
+        for mask in range(8):
+            held = frozenset(way for way in range(3) if mask >> way & 1)
+            for count in range(1, 4 - len(held)):
+                patterns.add((bank, held, count))
+    return patterns
+
+
 # Tests
 
 def workload_surface():
@@ -557,13 +720,52 @@ def build_uncontended():
             directory = trial
             chosen.append(geometry)
 
-    windows = window_map(case.sampler, chosen)
+    # Then requests of any length until every bank has met every allocation pattern,
+    # looking two requests ahead when no single one reaches a new pattern
+    needs = {}
+    for u, v in positions:
+        geometry = group_geometry(origin, u, v)
+        result = probe.request(Request(0, *geometry), config)
+        needs[geometry] = needed_chroma_words(Request(0, *geometry), result.kernels, result.slots, SITES)
+    geometries = sorted(needs)
+
+    def copy_of(source):
+        copy = Directory()
+        copy.entries = {bank: list(entries) for bank, entries in source.entries.items()}
+        return copy
+
+    def best_next(state, candidates):
+        scored = [(len(allocation_patterns(state, needs[geometry]) & wanted), geometry) for geometry in candidates]
+        return max(scored, key=lambda item: item[0])
+
+    wanted = all_allocation_patterns()
+    extra = []
+    while wanted and len(extra) < 400:
+        score, geometry = best_next(directory, geometries)
+        if score == 0:
+            ahead = []
+            for first in rng.sample(geometries, 60):
+                state = copy_of(directory)
+                state.fetch(needs[first])
+                ahead.append((best_next(state, rng.sample(geometries, 300))[0], first))
+            score, geometry = max(ahead, key=lambda item: item[0])
+        wanted -= allocation_patterns(directory, needs[geometry])
+        directory.fetch(needs[geometry])
+        extra.append(geometry)
+    if wanted:
+        raise RuntimeError("uncontended: allocation patterns not reached: %s" % sorted(wanted))
+
+    windows = window_map(case.sampler, chosen + extra)
     case.load(tiles, windows)
     wait = case.settle()
-    for geometry in chosen:
+    for geometry in chosen + extra:
         case.request_at(geometry, gap=24, wait_fill=wait)
     beats = beats_of(case)
-    assert max(beats) == 1, "uncontended requests must take one beat each"
+    assert max(beats[:len(chosen)]) == 1, "the first uncontended requests must take one beat each"
+    case.beat_counts = beats
+    print("  uncontended: %d one-beat requests, then %d reaching %d allocation patterns, %s beats" % (
+        len(chosen), len(extra), len(all_allocation_patterns()),
+        "/".join(str(beats.count(count)) for count in range(1, 5))))
     return case
 
 
@@ -587,7 +789,7 @@ def build_peak():
 
 def build_backpressure():
     rng = random.Random(401)
-    config = smooth_set(rng, threshold=200, gain=40, perturb=30, extremes=6)
+    config = smooth_set(rng, threshold=203, gain=40, perturb=30, extremes=6)
     case = Case("backpressure", [config], 4001)
     case.default_surface = Surface(4002, MIXED)
     origin = (60, 70)
@@ -597,12 +799,14 @@ def build_backpressure():
         geometries[index] = (62, 70, 2 * case.rng.randint(0, 11), case.rng.randint(0, 31))
     for index in range(11, 200, 37):
         geometries[index] = (60, 70, 25 + 2 * case.rng.randint(0, 3), case.rng.randint(1, 30))
+    geometries += threshold_requests(case, origin, config.threshold, 4003)
 
     case.load(tiles, window_map(case.sampler, geometries))
     wait = case.settle()
     for index, geometry in enumerate(geometries):
         gap = MARGIN_GAP if index == 0 else (case.rng.choice([0, 0, 0, 1, 3]))
         case.request_at(geometry, gap=gap, wait_fill=wait)
+    check_threshold_plan(case)
     return case
 
 
@@ -656,6 +860,7 @@ def build_fills():
     tile_e, tile_g = (31, 41), (23, 40)
     case.surfaces = {tile_a: vertical, tile_b: vertical}
     rng = case.rng
+    at_threshold = threshold_requests(case, tile_c, config.threshold, 6005)
 
     # Plan every request
     stale = [(tile_d[0], tile_d[1], sx, sy) for sy in (10, 11) for sx in (4, 6, 8, 10)]
@@ -708,7 +913,7 @@ def build_fills():
     new_g = [(tile_g[0], tile_g[1], sx, 20) for sx in (6, 8, 10, 12)] + [(tile_g[0], tile_g[1], 8, 21)]
     lowest = list(stale_e)
 
-    windows = window_map(case.sampler, stale + old_c + busy + tail + sweep)
+    windows = window_map(case.sampler, stale + old_c + at_threshold + busy + tail + sweep)
     case.load({0: tile_a, 1: tile_b, 2: tile_c, 3: tile_d}, windows)
     wait = case.settle()
 
@@ -723,7 +928,7 @@ def build_fills():
         case.request_at(geometry, gap=MARGIN_GAP if index == 0 else 0, wait_fill=wait)
 
     # Writes to a slot cleared behind requests in flight
-    for geometry in old_c:
+    for geometry in at_threshold + old_c:
         case.request_at(geometry)
     start = case.clear_tag(2, wait_req=len(case.requests), junk=True)
     words = sorted(window_map(case.sampler, new_g)[tile_g])
@@ -775,6 +980,45 @@ def build_fills():
     case.write_words(3, tile_h, luma_words, wait_req=first + 4)
     sweep_beats = beats_of(case, directory=Directory())[first:]
     print("  fills: sweep of %d vertical pairs, %d take one beat" % (len(sweep), sweep_beats.count(1)))
+
+    # Retag each slot over chroma words that the window file holds from it
+    fresh = Surface(6006, VERTICAL)
+    for slot in range(4):
+        tile = (50 + slot, 60)
+        case.surfaces[tile] = Surface(6010 + slot, VERTICAL)
+        probe = scratch({slot: tile}, case.surface)
+        for sy in range(1, 30):
+            geometry = (tile[0], tile[1], 2 * rng.randint(1, 10), sy)
+            result = probe.request(Request(0, *geometry), config)
+            if len(needed_chroma_words(Request(0, *geometry), result.kernels, result.slots, SITES)) == 4:
+                break
+        else:
+            raise RuntimeError("fills: no request over all four chroma banks in tile %s" % (tile,))
+        words = sorted(window_map(case.sampler, [geometry])[tile])
+        after = len(case.requests)
+        if case.sampler.tags[slot] is not None:
+            case.clear_tag(slot, wait_req=after)
+        case.write_words(slot, tile, words, wait_req=after)
+        set_index = case.set_tag(slot, tile, wait_req=after)
+        case.request_at(geometry, wait_fill=set_index + 1)
+        old = case.results[0][-1]
+
+        # Misses, which read no word, carry the request past the window file
+        # before the next tag command
+        for _ in range(10):
+            case.request_at((90, 90, 10, 10))
+
+        # Same tile again with new chroma at the same addresses, then the same request
+        case.clear_tag(slot, wait_req=len(case.requests))
+        case.write_words(slot, tile, [word for word in words if word[0] == "chroma"], surface=fresh,
+                         wait_req=len(case.requests))
+        set_index = case.set_tag(slot, tile)
+        case.request_at(geometry, wait_fill=set_index + 1)
+        if case.results[0][-1].data == old.data or case.results[0][-1].kernels != old.kernels:
+            raise RuntimeError("fills: retag of slot %d does not change the result" % slot)
+        for _ in range(10):
+            case.request_at((90, 90, 10, 10))
+    check_threshold_plan(case)
     return case
 
 
@@ -802,9 +1046,11 @@ def build_misses():
     malformed = [(3, 5, sx, rng.randint(0, 31)) for sx in range(24, 32)]
     malformed += [(3, 5, 2 * rng.randint(0, 11) + 1, rng.randint(1, 29)) for _ in range(10)]
 
-    case.load({0: tile_a, 1: tile_b, 2: tile_c, 3: tile_d}, window_map(case.sampler, hits + on_d))
+    at_threshold = threshold_requests(case, tile_a, config.threshold, 7003)
+
+    case.load({0: tile_a, 1: tile_b, 2: tile_c, 3: tile_d}, window_map(case.sampler, hits + on_d + at_threshold))
     wait = case.settle()
-    pool = hits + outside + flipped + malformed + on_d
+    pool = hits + outside + flipped + malformed + on_d + at_threshold
     rng.shuffle(pool)
     for index, geometry in enumerate(pool):
         case.request_at(geometry, gap=MARGIN_GAP if index == 0 else rng.choice([0, 0, 0, 2]), wait_fill=wait)
@@ -818,6 +1064,7 @@ def build_misses():
     set_index = case.set_tag(3, tile_d, wait_req=len(case.requests))
     for geometry in on_d:
         case.request_at(geometry, wait_fill=set_index + 1)
+    check_threshold_plan(case)
     return case
 
 
@@ -836,7 +1083,7 @@ def build_two_set_case(name, seed, origin, count, threshold, gain):
 
 
 def build_border():
-    config = smooth_set(random.Random(1201), threshold=200, gain=12, perturb=6)
+    config = smooth_set(random.Random(1201), threshold=201, gain=12, perturb=6)
     case = Case("border", [config], 12001)
     case.default_surface = Surface(12002, MIXED)
     rng = case.rng
@@ -870,6 +1117,7 @@ def build_border():
         plan = rng.sample(corners, min(12, len(corners))) + rng.sample(crossing, 36) + rng.sample(misses, 4)
         rng.shuffle(plan)
         plans.append(plan)
+    plans[0] += threshold_requests(case, (0, 0), config.threshold, 12003)
 
     # Words of each tile over every phase in which it is resident
     windows = {}
@@ -896,6 +1144,7 @@ def build_border():
         wait = case.settle(wait_req=after)
         for index, geometry in enumerate(plan):
             case.request_at(geometry, gap=MARGIN_GAP if index == 0 else 0, wait_fill=wait)
+    check_threshold_plan(case)
     return case
 
 

@@ -4,7 +4,12 @@
 module txs_ring_checker #(
   parameter int SET_BYTES = 83,
   parameter int COMMIT_WAIT = 24,
-  parameter int RESET_WAIT = 8
+  parameter int RESET_WAIT = 8,
+  // Shift strobes up to this many ring cycles after a commit strobe meet a
+  // frozen shadow in any design: the acknowledge is seen high through a
+  // two-flop synchronizer at the second edge at the earliest, the request
+  // drops at the third and the acknowledge is seen low again at the fifth.
+  parameter int FREEZE_MIN = 5
 ) (
   input  logic       ring_clk,
   input  logic       ring_rst_n,
@@ -15,6 +20,7 @@ module txs_ring_checker #(
   input  logic [7:0] ring_out_data,
   input  logic       ring_out_shift,
   input  logic       ring_out_commit,
+  input  logic       deliberate,
   output int         errors,
   output int         shifts,
   output int         commits
@@ -32,6 +38,9 @@ module txs_ring_checker #(
   int         since_commit = 1000;
   int         since_ring_rise = 0;
   int         since_core_rise = 0;
+  logic       open_strobe = 1'b0;
+  logic [7:0] open_data;
+  logic       thawed = 1'b1;
 
   initial begin
     errors = 0;
@@ -55,8 +64,8 @@ module txs_ring_checker #(
     else if (since_core_rise < 1000) since_core_rise++;
     if (since_commit < 1000) since_commit++;
 
-    // Master rules on the bench's own strobes
-    if (ring_in_shift === 1'b1 || ring_in_commit === 1'b1) begin
+    // Master rules on the bench's own strobes, bar deliberate shifts
+    if (ring_in_commit === 1'b1 || (ring_in_shift === 1'b1 && deliberate !== 1'b1)) begin
       if (since_commit <= COMMIT_WAIT) begin
         fail($sformatf("strobe %0d cycles after a commit", since_commit));
       end
@@ -76,6 +85,25 @@ module txs_ring_checker #(
     if (ring_rst_n !== 1'b1) begin
       expect_shift = 1'b0;
       expect_commit = 1'b0;
+      open_strobe = 1'b0;
+    end
+
+    // Settle a shift that met a shadow that may have thawed
+    if (open_strobe) begin
+      open_strobe = 1'b0;
+      expect_shift = (ring_out_shift === 1'b1);
+      if (expect_shift) begin
+        thawed = 1'b1;
+        shifts++;
+        expect_data = shadow[0];
+        expect_data_known = shadow_known[0];
+        for (int i = 0; i < SET_BYTES - 1; i++) begin
+          shadow[i] = shadow[i + 1];
+          shadow_known[i] = shadow_known[i + 1];
+        end
+        shadow[SET_BYTES - 1] = open_data;
+        shadow_known[SET_BYTES - 1] = 1'b1;
+      end
     end
     if (armed) begin
       if (ring_out_shift !== expect_shift) begin
@@ -101,10 +129,18 @@ module txs_ring_checker #(
       sync_stage1 = 1'b1;
     end
 
+    // A commit freezes the shadow, which must have thawed when the master's wait ends
+    if (active && ring_in_commit === 1'b1) thawed = 1'b0;
+    if (ring_rst_n !== 1'b1 || since_commit > COMMIT_WAIT) thawed = 1'b1;
+
     // Shift the shadow model
-    expect_shift = active && (ring_in_shift === 1'b1);
+    expect_shift = active && (ring_in_shift === 1'b1) && (thawed || since_commit > FREEZE_MIN);
     expect_commit = active && (ring_in_commit === 1'b1);
-    if (expect_shift) begin
+    if (expect_shift && !thawed) begin
+      open_strobe = 1'b1;
+      open_data = ring_in_data;
+      expect_shift = 1'b0;
+    end else if (expect_shift) begin
       shifts++;
       expect_data = shadow[0];
       expect_data_known = shadow_known[0];

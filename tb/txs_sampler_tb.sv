@@ -33,6 +33,13 @@ module txs_sampler_tb;
   // on the pins, one edge before the beat can be taken.
   localparam int SPEC_LATENCY = 16;
   localparam int IDLE_LIMIT = 4000;
+  localparam int FULL_EPISODES = 57;
+  localparam int FULL_HOLD = 48;
+  localparam int DRAIN_CYCLES = 96;
+  localparam int DRAIN_PATTERNS = 6;
+  localparam int READY_USUAL = 0;
+  localparam int READY_SHUT = 1;
+  localparam int READY_DRAIN = 2;
 
   // Ports
   logic                  core_clk = 1'b0;
@@ -101,6 +108,7 @@ module txs_sampler_tb;
   int ring_errors;
   int ring_shifts;
   int ring_commits;
+  logic ring_deliberate = 1'b0;
 
   txs_port_checker u_port_checker (
     .core_clk            (core_clk),
@@ -132,6 +140,7 @@ module txs_sampler_tb;
     .ring_out_data   (ring_out_data),
     .ring_out_shift  (ring_out_shift),
     .ring_out_commit (ring_out_commit),
+    .deliberate      (ring_deliberate),
     .errors          (ring_errors),
     .shifts          (ring_shifts),
     .commits         (ring_commits)
@@ -145,6 +154,8 @@ module txs_sampler_tb;
   logic [179:0]    exp_file [0:MAX_REQUESTS];
   logic [179:0]    alt_file [0:MAX_REQUESTS];
   logic [7:0]      cfg_file [0:MAX_CFG];
+  logic [7:0]      beats_file [0:MAX_REQUESTS];
+  logic            uses_beats = 1'b0;
   int              request_count = 0;
   int              fill_count = 0;
   int              set_count = 0;
@@ -156,6 +167,9 @@ module txs_sampler_tb;
   int              ready_percent = 100;
   logic            bursty_ready = 1'b0;
   logic            loop_requests = 1'b0;
+  int              ready_mode = READY_USUAL;
+  int              drain_pattern = 0;
+  int              drain_step = 0;
   logic            check_peak = 1'b0;
   logic            trace = 1'b0;
 
@@ -276,6 +290,28 @@ module txs_sampler_tb;
     $display("[%0t] ring: commit of set %0d at ring edge %0d", $realtime, shadow_set, last_commit_edge);
   endtask
 
+  // Deliberate shift strobes in every ring cycle of the master's wait after a
+  // commit break the master rules on purpose, and the ring checker is told so.
+  // Those that meet the frozen shadow must be ignored and not passed on.
+  task automatic commit_with_frozen_shifts();
+    int shifts_before;
+    if (shadow_set < 0) fail("commit of a partly shifted shadow");
+    ring_strobe(1'b0, 1'b1, 8'h00);
+    shifts_before = ring_shifts;
+    for (int i = 1; i <= COMMIT_WAIT; i++) begin
+      @(negedge ring_clk);
+      ring_deliberate = 1'b1;
+      ring_in_commit = 1'b0;
+      ring_in_shift = 1'b1;
+      ring_in_data = 8'(8'ha5 + 8'(29 * i));
+    end
+    ring_quiet();
+    ring_deliberate = 1'b0;
+    shadow_set = -1;
+    $display("[%0t] ring: commit at ring edge %0d with %0d deliberate shifts behind it, %0d passed on", $realtime,
+             last_commit_edge, COMMIT_WAIT, ring_shifts - shifts_before);
+  endtask
+
   task automatic wait_ring_edges(input int count);
     repeat (count) @(posedge ring_clk);
   endtask
@@ -378,11 +414,11 @@ module txs_sampler_tb;
   logic    beat_open = 1'b0;
 
   // Fill history for the chroma wait bound
-  logic [1:0]  fill_cmd_history [2];
-  logic [3:0]  fill_bank_history [2];
-  int          last_clear_cycle = -1000;
-  int          fill_low_now = 0;
-  logic        chroma_stretch = 1'b0;
+  logic [1:0]  fill_cmd_history [3];
+  logic [3:0]  fill_bank_history [3];
+  int          board_pushes = 0;
+  int          clear_drain_mark = 0;
+  int          chroma_wait_now = 0;
   int          longest_chroma_wait = 0;
 
   function automatic logic [63:0] probe_data(input int number);
@@ -416,6 +452,7 @@ module txs_sampler_tb;
     board_window[slot] = config_window;
     board_cycle[slot] = cycle;
     board_fill++;
+    board_pushes++;
   endtask
 
   task automatic check_result();
@@ -426,6 +463,7 @@ module txs_sampler_tb;
     logic        match_exp;
     logic        match_alt;
     int          latency;
+    int          beats;
 
     seen = {3'b000, out_miss, out_tag, out_data};
     if (board_fill == 0) begin
@@ -437,6 +475,7 @@ module txs_sampler_tb;
     board_fill--;
     results++;
     latency = beat_seen_cycle - 1 - board_cycle[slot];
+    beats = 1;
 
     if (board_probe[slot]) begin
       expected = {4'h1, board_tag[slot], 160'h0};
@@ -461,8 +500,17 @@ module txs_sampler_tb;
     end
     last_result_cycle = cycle;
     last_result_time = $realtime;
-    if (latency > latency_max) latency_max = latency;
-    if (latency < latency_min) latency_min = latency;
+
+    // An isolated request holds stage 7 for its beats, one of them in the latency
+    if (uses_beats) begin
+      beats = int'(beats_file[1 + board_index[slot]]);
+      if (latency != SPEC_LATENCY - 1 + beats) begin
+        fail($sformatf("request %0d tag %h of %0d beats: latency %0d cycles, expected %0d", board_index[slot],
+                       board_tag[slot], beats, latency, SPEC_LATENCY - 1 + beats));
+      end
+    end
+    if (beats == 1 && latency > latency_max) latency_max = latency;
+    if (beats == 1 && latency < latency_min) latency_min = latency;
 
     if (!((board_allow_exp[slot] && match_exp) || (board_allow_alt[slot] && match_alt))) begin
       fail($sformatf("request %0d tag %h: seen miss %b tag %h data %h", board_index[slot], board_tag[slot],
@@ -570,14 +618,31 @@ module txs_sampler_tb;
   endtask
 
   task automatic note_fill(input logic [1:0] command, input logic [11:0] address);
-    fill_cmd_history[1] = fill_cmd_history[0];
-    fill_bank_history[1] = fill_bank_history[0];
+    for (int i = 2; i > 0; i--) begin
+      fill_cmd_history[i] = fill_cmd_history[i - 1];
+      fill_bank_history[i] = fill_bank_history[i - 1];
+    end
     fill_cmd_history[0] = command;
     fill_bank_history[0] = address[11:8];
-    if (command == 2'd2) last_clear_cycle = cycle;
+
+    // Writes to a cleared slot may wait for every request accepted up to here
+    if (command == 2'd2) clear_drain_mark = board_pushes;
   endtask
 
   function automatic logic choose_ready();
+    // Hold the result port shut, or drain it in one of several patterns
+    if (ready_mode == READY_SHUT) return 1'b0;
+    if (ready_mode == READY_DRAIN) begin
+      drain_step++;
+      case (drain_pattern)
+        0: return 1'b1;
+        1: return drain_step % 2 == 0;
+        2: return drain_step % 3 == 0;
+        3: return drain_step % 8 < 3;
+        4: return $urandom_range(99) < 50;
+        default: return drain_step % 3 != 0;
+      endcase
+    end
     if (bursty_ready) begin
       // Alternate open stretches with long stalls that use up the credits
       case ((cycle / 64) % 4)
@@ -617,7 +682,7 @@ module txs_sampler_tb;
       out_ready <= 1'b0;
       req_offer = 1'b0;
       fill_offer = 1'b0;
-      fill_low_now = 0;
+      chroma_wait_now = 0;
     end else begin
       if (in_reset) begin
         // Offer a malformed probe and the tag replay from the first cycle
@@ -679,20 +744,21 @@ module txs_sampler_tb;
         fill_offer = 1'b0;
       end
 
-      // Classify fill port stalls whose queue head is a chroma write
-      if (fill_ready === 1'b0) begin
-        if (fill_low_now == 0) begin
-          chroma_stretch = (fill_cmd_history[1] == 2'd0) && (fill_bank_history[1] >= 4'd8) &&
-                           (fill_bank_history[1] <= 4'd11) && (cycle - last_clear_cycle > 128);
-        end
-        fill_low_now++;
-        if (chroma_stretch && fill_low_now > longest_chroma_wait) longest_chroma_wait = fill_low_now;
-        if (chroma_stretch && fill_low_now == CHROMA_WAIT_BOUND + 1) begin
+      // Time a full fill queue whose head is a chroma write behind one to the
+      // same bank, once no cleared slot can hold a write back. With the queue
+      // full, its head is the second last transfer taken and the write
+      // pending in the bank's channel the one before it.
+      if (fill_ready === 1'b0 && fill_cmd_history[1] == 2'd0 && fill_cmd_history[2] == 2'd0 &&
+          fill_bank_history[1] >= 4'd8 && fill_bank_history[1] <= 4'd11 &&
+          fill_bank_history[2] == fill_bank_history[1] && results + dropped >= clear_drain_mark) begin
+        chroma_wait_now++;
+        if (chroma_wait_now > longest_chroma_wait) longest_chroma_wait = chroma_wait_now;
+        if (chroma_wait_now == CHROMA_WAIT_BOUND + 1) begin
           fail($sformatf("chroma write to bank %0d waits more than %0d cycles", fill_bank_history[1],
                          CHROMA_WAIT_BOUND));
         end
       end else begin
-        fill_low_now = 0;
+        chroma_wait_now = 0;
       end
 
       drive_request();
@@ -725,6 +791,13 @@ module txs_sampler_tb;
     $readmemh({directory, "fill.hex"}, fill_file);
     $readmemh({directory, "exp.hex"}, exp_file);
     $readmemh({directory, "cfg.hex"}, cfg_file);
+    if (uses_beats) begin
+      beats_file[0] = 'x;
+      $readmemh({directory, "beats.hex"}, beats_file);
+      if ($isunknown(beats_file[0]) || int'(beats_file[0]) != int'(exp_file[0])) begin
+        fail("beats.hex missing or of another length");
+      end
+    end
     if (uses_alt) begin
       alt_file[0] = 'x;
       $readmemh({directory, "exp_alt.hex"}, alt_file);
@@ -793,12 +866,36 @@ module txs_sampler_tb;
     wait_drained();
   endtask
 
+  task automatic run_backpressure();
+    configure(1'b0);
+    $display("[%0t] traffic starts", $realtime);
+    traffic_on = 1'b1;
+    while (passes < 1) @(posedge core_clk);
+
+    // Fill the result buffer to the last credit, keep it full, then drain it
+    for (int episode = 0; episode < FULL_EPISODES; episode++) begin
+      ready_mode = READY_SHUT;
+      while (outstanding < CREDITS) @(posedge core_clk);
+      repeat (FULL_HOLD) @(posedge core_clk);
+      drain_pattern = episode % DRAIN_PATTERNS;
+      drain_step = 0;
+      ready_mode = READY_DRAIN;
+      // Vary the drain time so that the buffer fills up from another entry next time
+      repeat (DRAIN_CYCLES + (37 * episode) % 41) @(posedge core_clk);
+    end
+    $display("[%0t] %0d full result buffer episodes done", $realtime, FULL_EPISODES);
+    ready_mode = READY_USUAL;
+    bursty_ready = 1'b0;
+    wait_drained();
+  endtask
+
   task automatic run_commit();
     configure(1'b1);
     $display("[%0t] traffic starts", $realtime);
     traffic_on = 1'b1;
     wait_requests(request_count / 5);
-    commit_shadow();
+    commit_with_frozen_shifts();
+    shift_set(1, SET_BYTES);
     wait_requests(request_count / 2);
     commit_shadow();
     wait_requests(request_count * 3 / 4);
@@ -912,7 +1009,7 @@ module txs_sampler_tb;
              $realtime, test_name, requests_accepted, passes, results, results_alt, results_both, results_miss);
     $display("        %0d dropped by reset, %0d probes, %0d fills and %0d tag replays, %0d ring shifts, %0d commits",
              dropped, probe_count, fills_accepted, replays, ring_shifts, ring_commits);
-    $display("        longest fill_ready low %0d cycles (bound %0d), longest chroma head stall %0d (bound %0d),",
+    $display("        longest fill_ready low %0d cycles (bound %0d), longest chroma write wait %0d (bound %0d),",
              longest_fill_low, FILL_LOW_BOUND, longest_chroma_wait, CHROMA_WAIT_BOUND);
     $display("        most results outstanding %0d, latency %0d to %0d cycles", longest_outstanding, latency_min,
              latency_max);
@@ -931,7 +1028,7 @@ module txs_sampler_tb;
     $timeformat(-9, 3, " ns", 10);
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 3; i++) begin
       fill_cmd_history[i] = 2'd3;
       fill_bank_history[i] = 4'd0;
     end
@@ -945,7 +1042,9 @@ module txs_sampler_tb;
       "peak": check_peak = 1'b1;
       default: ;
     endcase
-    loop_requests = (test_name == "reset_core" || test_name == "reset_ring" || test_name == "reset_both");
+    loop_requests = (test_name == "reset_core" || test_name == "reset_ring" || test_name == "reset_both" ||
+                     test_name == "backpressure");
+    uses_beats = (test_name == "uncontended");
     void'($urandom(17));
     load_vectors();
     start_up();
@@ -955,7 +1054,8 @@ module txs_sampler_tb;
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
       "reset_both": run_reset_both();
-      "workload", "uncontended", "peak", "backpressure", "conflict", "fills", "misses", "border": run_plain();
+      "backpressure": run_backpressure();
+      "workload", "uncontended", "peak", "conflict", "fills", "misses", "border": run_plain();
       default: fail($sformatf("unknown test %0s", test_name));
     endcase
 
