@@ -5,6 +5,7 @@ module txs_back #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
   input  logic                  scan_en,
 
   input  logic                  dq_push,
@@ -341,6 +342,7 @@ module txs_back #(
   ) u_out_buf (
     .clk           (clk),
     .rst_n         (rst_n),
+    .port_rst_n    (port_rst_n),
     .scan_en       (scan_en),
     .in_valid      (stage_valid[15]),
     .in_data       (result_data),

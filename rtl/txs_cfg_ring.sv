@@ -2,6 +2,7 @@
 module txs_cfg_ring (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            port_rst_n,
   input  logic            scan_en,
   input  logic [7:0]      ring_in_data,
   input  logic            ring_in_shift,
@@ -66,8 +67,8 @@ module txs_cfg_ring (
     end
   end
 
-  assign ring_out_shift  = out_shift_q & rst_n;
-  assign ring_out_commit = out_commit_q & rst_n;
+  assign ring_out_shift  = out_shift_q & port_rst_n;
+  assign ring_out_commit = out_commit_q & port_rst_n;
 
   // Request a commit and freeze the shadow until the handshake ends. While the
   // core is in reset a commit is ignored and a handshake in progress is dropped.

@@ -5,6 +5,7 @@ module txs_out_buf #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
 
   input  logic             in_valid,
@@ -35,7 +36,7 @@ module txs_out_buf #(
   logic                         output_load;
   logic                         output_clk;
 
-  assign out_valid = holding & rst_n;
+  assign out_valid = holding & port_rst_n;
   assign credit_return = out_valid & out_ready;
 
   // Plan the moves of this cycle

@@ -1,9 +1,12 @@
 // Reset synchronizer
-module txs_reset_sync (
+module txs_reset_sync #(
+  parameter bit LOGIC_OUTPUT = 1'b1
+) (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic rst_logic_n
 );
 
   logic stage1;
@@ -22,5 +25,20 @@ module txs_reset_sync (
 
   // Scan shift drives the reset straight from the pin
   assign rst_out_n = test_mode ? rst_in_n : stage2;
+
+  // Give the logic a reset one edge later from a plain flop, so that the
+  // asynchronous assertion reaches the ports alone and never the logic
+  // or its clock gates
+  if (LOGIC_OUTPUT) begin : g_logic
+    logic stage3;
+
+    always_ff @(posedge clk) begin
+      stage3 <= stage2;
+    end
+
+    assign rst_logic_n = test_mode ? rst_in_n : stage3;
+  end else begin : g_port_only
+    assign rst_logic_n = rst_out_n;
+  end
 
 endmodule

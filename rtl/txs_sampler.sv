@@ -36,6 +36,7 @@ module txs_sampler #(
   logic                   core_reset_n;
   logic                   port_reset_n;
   logic                   ring_reset_n;
+  logic                   ring_port_reset_n;
 
   logic                   request_valid;
   logic [15:0]            request_tag;
@@ -125,25 +126,30 @@ module txs_sampler #(
 
   // Synchronize both resets
   txs_reset_sync u_core_reset_sync (
-    .clk       (core_clk),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_reset_n)
+    .clk         (core_clk),
+    .rst_in_n    (core_rst_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (),
+    .rst_logic_n (core_reset_n)
   );
 
   // Gate the ready ports from their own synchronizer, so that their path skips the reset tree
-  txs_reset_sync u_port_reset_sync (
-    .clk       (core_clk),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (port_reset_n)
+  txs_reset_sync #(
+    .LOGIC_OUTPUT (1'b0)
+  ) u_port_reset_sync (
+    .clk         (core_clk),
+    .rst_in_n    (core_rst_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (port_reset_n),
+    .rst_logic_n ()
   );
 
   txs_reset_sync u_ring_reset_sync (
-    .clk       (ring_clk),
-    .rst_in_n  (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (ring_reset_n)
+    .clk         (ring_clk),
+    .rst_in_n    (ring_rst_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (ring_port_reset_n),
+    .rst_logic_n (ring_reset_n)
   );
 
   // Accept requests
@@ -328,6 +334,7 @@ module txs_sampler #(
   txs_cfg_ring u_cfg_ring (
     .clk                (ring_clk),
     .rst_n              (ring_reset_n),
+    .port_rst_n         (ring_port_reset_n),
     .scan_en            (scan_en),
     .ring_in_data       (ring_in_data),
     .ring_in_shift      (ring_in_shift),
@@ -364,6 +371,7 @@ module txs_sampler #(
   ) u_back (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .port_rst_n        (port_reset_n),
     .scan_en           (scan_en),
     .dq_push           (dq_push),
     .dq_tag            (dq_tag),

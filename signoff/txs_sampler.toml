@@ -3,10 +3,13 @@ include = "signoff/txs_sampler.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/txs_sampler"
+
 [files]
-synth = "build/txs_sampler/1_synth.v"
-def = "build/txs_sampler/6_final.def"
-gds = "build/txs_sampler/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -50,6 +53,25 @@ scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode takes the resets straight from the pins during scan shift"
+
+# Commit handshake and the core's reset state
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_ring.commit_request", "u_cfg_core.commit_acknowledge", "u_core_reset_sync.g_logic.stage3"]
+reason = "the commit request, its acknowledge and the core's reset state each cross through a two-flop synchronizer"
+
+# Configuration copy
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_ring.shadow"]
+to = ["u_cfg_core.g_set*"]
+reason = "the shadow stays frozen from the commit strobe until the acknowledge has returned, and an active set loads it only on the copy enable that follows the synchronized commit request"
+
+# Reserved request bits
+[[allow]]
+what = "unread_input"
+names = ["req_data[4*]", "req_data[5*]", "req_data[6*]"]
+reason = "bits 63:40 of a request are reserved and ignored, as the specification states"
 
 [power]
 workload = "test=workload"
