@@ -536,11 +536,13 @@ Clocks and resets
      - the shadow set, the ring's strobes and the commit request
 
 Each reset is active low, asserted asynchronously and released through a
-two-flop synchronizer in its domain. Registers are reset synchronously from the
-synchronizer's output, and only control registers are reset. ``req_ready``,
-``fill_ready`` and ``out_valid`` are gated by the synchronizer's output, so they
-fall as soon as the reset is asserted and no handshake completes at the first
-edge of a reset.
+two-flop synchronizer in its domain. Registers are reset synchronously from a
+third, plain flop behind the synchronizer, one edge later, and only control
+registers are reset. ``req_ready``, ``fill_ready``, ``out_valid``,
+``ring_out_shift`` and ``ring_out_commit`` are gated by the synchronizer's
+asynchronously asserted output, so they fall as soon as the reset is asserted
+and no handshake completes at the first edge of a reset. Nothing else sees the
+asynchronous assertion.
 
 - Core reset alone empties the pipeline, the queues, the result buffer and the
   fill channels (pending writes are lost), restores the credits, invalidates
