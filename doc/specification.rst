@@ -563,7 +563,8 @@ Test
 Every register is a scan flop except the reset and crossing synchronizers.
 ``scan_en`` and ``test_mode`` are 0 in functional mode and 1 in shift mode, in
 which both clock ports carry the 100 MHz scan clock. ``test_mode`` takes the
-reset synchronizers' outputs from the reset pins. There are 32 chains
+gates of the ready and valid ports from the reset pins and holds the logic out
+of reset, since scan shift loads every flop through its scan input. There are 32 chains
 (``scan_in[i]`` to ``scan_out[i]``): chains 0 to 29 on ``core_clk`` and 30 to
 31 on ``ring_clk``, each of at most 600 flops. Clock gates sit on every
 pipeline stage, window file entry, lane and ring group, with their test enable
