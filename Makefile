@@ -15,8 +15,11 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 export BUILD_DIR = $(BUILD)
 export THREADS
+PYTHON_EXE ?= python3
+.DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn scan place cts route check early test tool-versions clean FORCE
+.PHONY: synth floorplan pdn scan place cts route eco final gds views picture flowcheck check early test \
+    signoff tool-versions clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -25,6 +28,10 @@ scan: $(BUILD)/2_3_scan.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/7_eco.odb
+gds: $(BUILD)/6_final.gds
+views: $(BUILD)/views/$(DESIGN).lef
+picture: doc/layout.png
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that
 # hash changes, so a stage reruns where an input's content changed, not where
@@ -83,21 +90,145 @@ $(BUILD)/5_route.stamp: $(BUILD)/4_cts.odb FORCE
 $(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
 	$(LAYOUT) flow/5_route.tcl 2>&1 | tee $(BUILD)/5_route.log
 
+# Engineering change on the routed database. It runs between routing and the
+# final stage, and only copies the database where the slack needs nothing.
+$(BUILD)/7_eco.stamp: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$@,$(BUILD)/5_route.odb flow/7_eco.tcl $(FLOW_COMMON))
+
+$(BUILD)/7_eco.odb: $(BUILD)/7_eco.stamp
+	$(LAYOUT) flow/7_eco.tcl 2>&1 | tee $(BUILD)/7_eco.log
+
+# Stage reports: one layout session for each mode and corner, from the
+# extracted wires. The final stage keeps the SPEF of each corner.
+REPORT_SESSIONS = func:slow:SS func:fast:FF shift:slow:SS shift:fast:FF
+define stage_reports
+@mkdir -p $(BUILD)/reports/$(1)
+@for session in $(REPORT_SESSIONS); do \
+    IFS=: read mode corner tag <<< "$$session"; \
+    log=$(BUILD)/reports/$(1)/$${mode}_$$tag.log; \
+    spef=$$([ "$(2)" = spef ] && [ $$mode = func ] && echo SPEF=$(BUILD)/$(1)_$$tag.spef || true); \
+    echo "report $(1): $$mode mode, $$corner corner"; \
+    env STAGE=$(1) MODE=$$mode CORNER=$$corner $$spef $(LAYOUT) flow/report.tcl > $$log 2>&1 \
+        || { tail -20 $$log; echo "report $(1): the $$mode $$corner session failed, see $$log"; exit 1; }; \
+    grep -E "^report: (setup|hold)_wns" $$log | sed "s/^report:/  /"; \
+done
+endef
+
+# Final stage: fill, checks, netlists, constraints and the final timing.
+# ECO=0 builds it straight from the routed database.
+ECO ?= 1
+FINAL_INPUT = $(if $(filter 1,$(ECO)),7_eco,5_route)
+$(BUILD)/6_final.stamp: $(BUILD)/$(FINAL_INPUT).odb FORCE
+	$(call stamp,$@,$(BUILD)/$(FINAL_INPUT).odb flow/6_final.tcl flow/report.tcl $(FLOW_COMMON) $(SHIFT_SDC),input=$(FINAL_INPUT))
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
+	FINAL_INPUT=$(FINAL_INPUT) $(LAYOUT) flow/6_final.tcl 2>&1 | tee $(BUILD)/6_final.log
+	$(call stage_reports,6_final,spef)
+
+final: $(BUILD)/6_final.odb
+	python3 scripts/check_flow.py --reports $(BUILD)/reports/6_final --router-drc $(BUILD)/$(FINAL_INPUT)_drc.rpt
+
+# GDS: the final DEF with the kit's cell layouts. The SRAM ships no layout and
+# stays an empty black box, as sign-off takes it.
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM)/lef/fakeram_256x64.lef
+GDS_CELLS = $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/merge_gds.py
+	$(PIN) $(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/6_final.def --top $(DESIGN) \
+	    --tech $(PLATFORM)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	    --allow-empty 'fakeram_256x64' --out $@ 2>&1 | tee $(BUILD)/6_final_gds.log
+
+# Hand-off views: abstract, timing views at each corner, pin order, and the
+# final netlist, parasitics, constraints and GDS beside them
+VIEWS = $(BUILD)/views
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/views.tcl
+	CORNER=slow $(LAYOUT) flow/views.tcl 2>&1 | tee $(BUILD)/views_slow.log
+	CORNER=fast $(LAYOUT) flow/views.tcl 2>&1 | tee $(BUILD)/views_fast.log
+	ln -f $(BUILD)/6_final.v $(VIEWS)/$(DESIGN).v
+	ln -f $(BUILD)/6_final.sdc $(VIEWS)/$(DESIGN).sdc
+	ln -f $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	ln -f $(BUILD)/6_final_SS.spef $(VIEWS)/$(DESIGN)_SS.spef
+	ln -f $(BUILD)/6_final_FF.spef $(VIEWS)/$(DESIGN)_FF.spef
+	@ls -l $(VIEWS)
+
+# Picture of the final layout for the documents
+doc/layout.png: $(BUILD)/6_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/6_final.def PICTURE=$@ $(PIN) openroad -no_init -exit flow/picture.tcl \
+	    2>&1 | tee $(BUILD)/picture.log
+	@test -s $@
+	@if command -v convert >/dev/null; then convert $@ -colors 32 PNG8:$@; else echo "picture: no ImageMagick, $@ keeps its full palette"; fi
+	@ls -l $@
+
 # Checks
+# The flow gate reads the layout tool's reports of a stage, the routed one
+# unless CHECK_STAGE names another
+CHECK_STAGE ?= 5_route
+flowcheck: $(BUILD)/$(CHECK_STAGE).odb
+	$(call stage_reports,$(CHECK_STAGE))
+	python3 scripts/check_flow.py --reports $(BUILD)/reports/$(CHECK_STAGE) --router-drc $(BUILD)/$(CHECK_STAGE)_drc.rpt
+
 check: $(BUILD)/5_route.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/5_route.def --floorplan $(BUILD)/2_1_floorplan.def
 
+# SIGNOFF_FLAGS passes options such as -j or --out to the partial runs
+SIGNOFF_FLAGS ?=
 early: $(BUILD)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --early $(BUILD)/3_place.def
 
+# The equivalence target joins the test once it is defined
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench,mutants
 	$(MAKE) route
+	$(MAKE) flowcheck
 	$(MAKE) early
 	$(MAKE) check
+	@$(MAKE) -q equiv >/dev/null 2>&1; if [ $$? -eq 2 ]; then echo "test: no equiv target, equivalence not run"; \
+	else $(MAKE) equiv; fi
+
+# Everything from a clean checkout to the GDS and the views, then the whole
+# sign-off and the project's own checks
+signoff:
+	$(MAKE) final gds views
+	signoff run $(SIGNOFF_CONFIG)
+	@$(MAKE) -q own-checks >/dev/null 2>&1; if [ $$? -eq 2 ]; then echo "signoff: no own-checks target, own checks not run"; \
+	else $(MAKE) own-checks; fi
 
 tool-versions:
 	@$(TOOL_VERSIONS)
 
 clean:
 	rm -rf $(BUILD)
+
+# --- Own checks: scan shift, reset X and layout figures ---
+include tools/own_checks.mk
+OWN_BUILD = build/own
+
+.PHONY: scan-sim reset-xcheck layout-figures own-checks
+
+scan-sim:
+	$(PIN) python3 scripts/scan_shift_sim.py --build $(BUILD) --out $(OWN_BUILD) --layout "$(LAYOUT)" \
+	    --threads $(THREADS)
+
+reset-xcheck:
+	$(PIN) python3 scripts/reset_xcheck.py --build $(BUILD) --out $(OWN_BUILD) --layout "$(LAYOUT)" \
+	    --simulate "$(SIMULATE)" --cell-models $(SIMULATE_CELL_MODELS) \
+	    --netlist-options="$(SIMULATE_NETLIST_OPTIONS)"
+
+layout-figures:
+	$(PIN) python3 scripts/layout_figures.py --build $(BUILD) --out $(OWN_BUILD) --layout "$(LAYOUT)"
+
+# Run all three, so that one failure does not hide the others
+own-checks:
+	$(MAKE) -k scan-sim reset-xcheck layout-figures
+# --- end of own checks ---
+
+# ---- Equivalence: begin ----
+
+# Prove the last netlist of the flow equal to the RTL
+.PHONY: equiv
+equiv: $(BUILD)/5_route.odb
+	$(PIN) python3 tools/equiv.py --top $(DESIGN) --lanes $(LANES) --file-list $(RTL_LIST) --build $(BUILD) \
+	    --work $(BUILD)/equiv --threads $(THREADS)
+
+# ---- Equivalence: end ----

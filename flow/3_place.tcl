@@ -111,6 +111,12 @@ foreach chain $chains {
     incr index
 }
 
+# Put a buffer between each switching port and the logic behind it
+set ports [ports_meeting_logic]
+foreach bterm $ports { buffer_port $bterm }
+global_connect
+puts "ports: [llength $ports] buffers put between ports and logic"
+
 # Repair slews, loads and fanout, the scan enable's tree among them
 estimate_parasitics -placement
 repair_design

@@ -79,11 +79,12 @@ proc report_paths_by_group {count} {
     }
 }
 
-# Report the threshold mix of the standard cells
+# Report the threshold mix of the standard cells, taps and fill left out
 proc report_vt_mix {} {
     set counts [dict create L 0 SL 0 R 0]
     set total 0
     foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
         if {[regexp {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] -> flavour]} {
             dict incr counts $flavour
             incr total
@@ -92,4 +93,50 @@ proc report_vt_mix {} {
     dict for {flavour count} $counts {
         puts [format "cells %-4s %7d  %5.1f%%" $flavour $count [expr {100.0 * $count / max($total, 1)}]]
     }
+}
+
+# Find the switching ports whose nets meet logic with no buffer between, since
+# sign-off wants one at every port; clocks and test controls are left out
+proc ports_meeting_logic {} {
+    global unbuffered_ports
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getName] in $unbuffered_ports || [$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend found $bterm
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# Buffer a port beside its pin: an input's buffer drives all its loads, an
+# output's drives the port alone. The buffer is kept from later repair, which
+# would take it out again; its supplies wait for global_connect.
+proc buffer_port {bterm} {
+    global port_buffer_cell
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $port_buffer_cell]
+    for {set index 0} {[$block findInst port_buffer_$index] ne "NULL"} {incr index} {}
+    set buffer [odb::dbInst_create $block $master port_buffer_$index]
+    set inner [odb::dbNet_create $block port_net_$index]
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] { $iterm connect $inner }
+    } else {
+        $bterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch port_buffer_$index
+    return $buffer
 }

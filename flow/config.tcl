@@ -74,7 +74,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* DFFLQ* DHLx* D
 # The hold buffers are fractional cells, but few enough to free
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set max_fanout 24
-set setup_margin 0
+set port_buffer_cell BUFx4_ASAP7_75t_L
+set unbuffered_ports {core_clk ring_clk scan_en test_mode}
+# Setup repair aims 5 ps past zero at every stage, which leaves room for
+# routing and for sign-off's own extraction
+set setup_margin 5
 
 # Clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -84,3 +88,18 @@ set hold_margin 3
 
 # Routing
 set routing_adjustment 0.25
+
+# Engineering change on the routed database. It runs where the extracted
+# slack falls short of these margins and repairs up to them, which leaves room
+# for sign-off's own extraction.
+set eco_setup_margin 12
+set eco_hold_margin 3
+
+# Final stage
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set physical_cells [concat $tap_master $filler_cells]
+# The platform gives M8 and M9 no resistance, which stops the drop analysis;
+# these are the extraction rules' values in kilohm per micron
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+set slow_supply 0.63
