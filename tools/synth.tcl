@@ -73,7 +73,8 @@ read_sdc -read_dir /opt/signoff $setting(sdc)
 # List the synchronizer instances for the layout
 set handle [open $out_dir/synchronizers.txt w]
 foreach module $synchronizer_modules {
-    foreach cell [get_cells -hierarchical -filter "ref_name == $module"] {
+    # A module with parameters is renamed for each set of values
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ ${module}*"] {
         puts $handle "$module [get_full_name $cell]"
     }
 }
