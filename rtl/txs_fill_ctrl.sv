@@ -84,7 +84,7 @@ module txs_fill_ctrl (
 
   // Take a transfer while the queue has room
   assign fill_ready = ready_q & port_rst_n;
-  assign accept     = fill_valid & fill_ready;
+  assign accept     = fill_valid & ready_q & rst_n;
   assign count_next = count + 2'(accept) - 2'(pop);
 
   always_ff @(posedge clk) begin

@@ -37,7 +37,7 @@ module txs_out_buf #(
   logic                         output_clk;
 
   assign out_valid = holding & port_rst_n;
-  assign credit_return = out_valid & out_ready;
+  assign credit_return = holding & rst_n & out_ready;
 
   // Plan the moves of this cycle
   assign output_free = ~holding | out_ready;

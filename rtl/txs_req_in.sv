@@ -32,9 +32,10 @@ module txs_req_in #(
   logic       ready_next;
   logic       boundary_clk;
 
-  // Drop ready at once in reset
+  // Drop ready at once in reset. The logic takes a transfer by its own
+  // reset, which follows one edge later and clears what it took.
   assign req_ready = ready_q & port_rst_n;
-  assign accept    = req_valid & req_ready;
+  assign accept    = req_valid & ready_q & rst_n;
 
   // Count credits and requests in stages 0 to 6
   always_ff @(posedge clk) begin
