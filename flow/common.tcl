@@ -122,11 +122,16 @@ proc buffer_port {bterm} {
     set master [[ord::get_db] findMaster $port_buffer_cell]
     for {set index 0} {[$block findInst port_buffer_$index] ne "NULL"} {incr index} {}
     set buffer [odb::dbInst_create $block $master port_buffer_$index]
-    set inner [odb::dbNet_create $block port_net_$index]
     set net [$bterm getNet]
     if {[$bterm getIoType] eq "INPUT"} {
+        set inner [odb::dbNet_create $block port_net_$index]
         foreach iterm [$net getITerms] { $iterm connect $inner }
     } else {
+        # Keep the port's name on the net at the pin, so that a netlist
+        # written from the layout never joins the inner net to the port
+        set name [$net getName]
+        $net rename port_net_$index
+        set inner [odb::dbNet_create $block $name]
         $bterm connect $inner
     }
     [$buffer findITerm A] connect $net
