@@ -1,0 +1,42 @@
+====
+Runs
+====
+
+One row for each run that decided something. Slack is the worst over both
+modes and every corner; the layout figures are the sign-off's where it ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS, ps
+     - TNS, ps
+     - Hold WNS, ps
+     - Overflow
+     - DRC
+     - Cell area, um2
+   * - ``r01`` trial synthesis and first flow
+     - detailed route (global-route parasitics)
+     - -1.5
+     - -1.5
+     - +5.3
+     - 0
+     - 0 (router)
+     - 11,362 at synthesis
+   * - ``r02`` first whole sign-off
+     - final, GDS, sign-off
+     - +17.9
+     - 0
+     - +2.1
+     - 0
+     - 0 (router), 331 (deck)
+     - 13,826
+   * - ``r03`` second whole sign-off
+     - final, GDS, sign-off
+     - +18.7
+     - 0
+     - +3.4
+     - 0
+     - 0 (router), 297 (deck)
+     - 13,779
