@@ -178,7 +178,7 @@ early: $(BUILD)/3_place.odb
 
 # The equivalence target joins the test once it is defined
 test:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench,coverage,mutants
 	$(MAKE) route
 	$(MAKE) flowcheck
 	$(MAKE) early

@@ -574,24 +574,24 @@ Floorplan
 =========
 
 The outline is sized from the synthesized cell area at a starting
-utilization of 62% and an aspect ratio of 1.6 to 1. The first full-size
-synthesis (run record ``r01``) gave 11,362 um2 of standard cells, and the
-twelve SRAMs take 12 x 16.72 x 42.0 = 8,427 um2.
+utilization of 62% and an aspect ratio of 1.6 to 1, and was fixed at RTL
+freeze. The synthesis of the frozen RTL gave 11,351 um2 of standard cells, and
+the twelve SRAMs take 12 x 16.72 x 42.0 = 8,427 um2.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Size
-   * - core area, (11,362 + 8,427) / 0.62
-     - 31,917 um2
-   * - core, 1.6 : 1
-     - 226.80 x 140.94 um
+   * - core area, (11,351 + 8,427) / 0.62
+     - 31,900 um2
+   * - core, 1.6 : 1 with the margin, on whole rows and sites
+     - 226.368 x 140.670 um (521 rows)
    * - die, with a 1.08 um margin (four rows of the power rail pitch)
-     - 228.96 x 143.10 um
+     - 228.528 x 142.830 um, 32,640.7 um2
 
 The SRAMs form an array of four columns of three in the north-east corner,
-flush with the north and east core edges, 86.88 x 126.96 um from x = 141.0 um.
+flush with the north and east core edges, 86.88 x 126.96 um.
 The pins of the SRAM are all on its west edge, so each pair of columns faces
 across a 10 um channel, the west column of each pair mirrored (MY). The
 channel holds each bank's address, write-data and read-data registers and its
@@ -600,7 +600,7 @@ the logic, luma banks 2 to 7 in the east pair. Stacked SRAMs stand 0.48 um
 apart so that the wires to the lowest pins of one keep their spacing to the one
 below. The 15 um strip south of the array holds standard-cell rows.
 
-The logic fills the west 140 um. Request pins are on the upper half of the
+The logic fills the west 139 um. Request pins are on the upper half of the
 west edge and result pins on its lower half, beside the lanes. Fill pins are on
 the north edge above the array. Ring, clock, reset and test pins are on the
 south edge, with ``core_clk`` at x = 141 um, where logic and array meet.

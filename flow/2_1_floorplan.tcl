@@ -40,6 +40,13 @@ set die_height [expr {(5.2 * $margin + sqrt(27.04 * $margin ** 2 - 6.4 * (4 * $m
 set rows [expr {round(($die_height - 2 * $margin) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {round(($aspect_ratio * ($core_height + 2 * $margin) - 2 * $margin) / $site_width) * $site_width}]
+puts [format "outline: derived core %.3f x %.3f um" $core_width $core_height]
+
+# Take the outline fixed at RTL freeze, where one is set
+if {[info exists frozen_core]} {
+    lassign $frozen_core core_width core_height
+    puts [format "outline: fixed at RTL freeze, core %.3f x %.3f um" $core_width $core_height]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "outline: cells %.1f um2 + SRAMs %.1f um2 = %.1f um2, so a core of %.1f um2 at %.0f%%" \

@@ -21,6 +21,10 @@ set top_signal_layer M7
 set start_utilization 0.62
 set aspect_ratio 1.6
 set die_margin 1.08
+# Outline fixed at RTL freeze: 11,350.8 um2 of cells and 8,426.9 um2 of SRAMs
+# at 62% give 31,899.5 um2, a core of 226.368 x 140.670 um at 1.6 : 1 with the
+# margin, and a die of 228.528 x 142.830 um
+set frozen_core {226.368 140.670}
 set sram_columns 4
 set sram_rows 3
 set bank_channel 10.0
