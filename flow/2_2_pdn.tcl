@@ -11,23 +11,29 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails on M1 and M2, narrow M5 straps between the M7 bands, and the M8 and M9
-# mesh that the top feeds. The rails and M8 both run horizontally, so every rail
-# reaches M8 through the M5 straps and their via stacks.
+# Build a mesh from the M1 and M2 rails up to the M9 pins. Each layer joins
+# the next through real straps, since stacked vias through M6 and M7 without
+# straps leave pads that break the width and enclosure rules there. The M7
+# straps stay between the display bands.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
     -pitch $m5_strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+    -pitch $m6_strap_pitch -offset $m6_strap_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
+    -pitch $m7_strap_pitch -offset $m7_strap_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing \
-    -pitch $m8_strap_pitch -offset [expr {$m8_strap_pitch / 2}]
+    -pitch $m8_strap_pitch -offset $m8_strap_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing \
-    -pitch $m9_strap_pitch -offset [expr {$m9_strap_pitch / 2}]
+    -pitch $m9_strap_pitch -offset $m9_strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# Space the stacked cuts, since pdngen's default V6 array breaks the deck's spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
-# Space the M8 to M9 cuts for the same reason
+add_pdn_connect -grid core -layers {M5 M6}
+# Space the cuts above M6, since pdngen's default arrays break the deck's cut spacing
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $upper_cut_pitch $upper_cut_pitch]
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch [list $upper_cut_pitch $upper_cut_pitch]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $m8_m9_cut_pitch $m8_m9_cut_pitch]
 
 # Join the SRAMs' M4 supply pins to the M5 straps that cross them

@@ -51,18 +51,46 @@ set display_band_width 1.92
 set display_band_pitch 5.4
 
 # Power grid
+# A mesh of straps on every layer from M5 to M9, each joined to the next.
+# Sheet resistances are 0.46 ohm/sq on M5 and about 0.4 on M6 to M9. The
+# workload draws about 1 uA/um2 and the slow corner at default activity about
+# 11, with local peaks ten times that.
+# M5 keeps the 5.4 um pitch that the display bands are aligned to. Fed by M6 at
+# both ends of every 5.4 um span, a 0.12 um strap (3.9 ohm/um) that collects
+# 5.4 um of rows drops J * 5.4 * 3.9 * 5.4^2 / 8 = 76 ohm um2 * J.
+# M6 and M7 widths come from the width table (0.032 to 0.544 um), and M6 also
+# stays below the deck's 0.64 um maximum. An M7 pair of 0.544 um straps spans
+# 1.16 um and sits over each M5 pair, inside the 3.48 um between two bands, so
+# M6 only carries current across the pair. Fed by M8 every 10.8 um, an M7 strap
+# (0.74 ohm/um) drops 5.4 * 0.74 * 10.8^2 / 8 = 58 ohm um2 * J.
+# An M8 strap of 1.6 um (0.25 ohm/um) that carries 10.8 um of rows to M9 straps
+# 21.6 um apart drops 10.8 * 0.25 * 21.6^2 / 8 = 157 ohm um2 * J.
+# The mesh above M5 so drops about 290 ohm um2 * J, under 0.1% at the workload
+# and about 0.5% at the slow corner. The rest of the drop is in the rails and
+# the via stacks from M2 to M5, which only the M5 pitch sets.
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
 set m5_strap_offset 0.3
+set m6_strap_width 0.288
+set m6_strap_spacing 0.072
+set m6_strap_pitch 5.4
+set m6_strap_offset 1.35
+set m7_strap_width 0.544
+set m7_strap_spacing 0.072
+set m7_strap_pitch 5.4
+set m7_strap_offset 0.088
 set m8_strap_width 1.6
 set m8_strap_spacing 1.0
 set m8_strap_pitch 10.8
+set m8_strap_offset 5.4
 set m9_strap_width 1.6
 set m9_strap_spacing 1.0
 set m9_strap_pitch 21.6
-set stack_cut_pitch 0.078
+set m9_strap_offset 10.8
+# Cut pitches that keep the V6 and V7 spacing and the M8 to M9 vias clean
+set upper_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
 # Scan
