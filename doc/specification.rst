@@ -610,11 +610,21 @@ Layers and power
 
 Signals route on M2 to M7. One third of the M7 tracks is reserved for the
 display bus that runs over the block: vertical M7 routing blockages 1.92 um
-wide every 5.4 um over the whole height (35% of the tracks). M8 (horizontal)
-and M9 (vertical) carry the power grid. The M1 and M2 rails run horizontally
-like M8, so narrow vertical M5 straps on a 5.4 um pitch, between the M7 bands,
-join them through via stacks to M8; over the array the same straps join the
-SRAMs' M4 supply pins.
+wide every 5.4 um over the whole height (35% of the tracks).
+
+The power grid is a mesh from the M1 and M2 rails up to M9, where the top
+feeds the block. Narrow vertical M5 straps (0.12 um, a VDD and VSS pair every
+5.4 um) join the rails through via stacks, and over the array the same straps
+join the SRAMs' M4 supply pins. Horizontal M6 straps (0.288 um, a pair every
+5.4 um) join them to vertical M7 straps (0.544 um, a pair over every M5 pair,
+clear of the bands), which take a quarter of the M7 tracks. Horizontal M8
+straps (1.6 um, a pair every 10.8 um) and vertical M9 straps (1.6 um, a pair
+every 21.6 um) carry the grid, and the M9 straps are the block's supply pins.
+Each layer is joined only to the next, with cuts at a 0.078 um pitch from M6
+to M8 and 0.114 um from M8 to M9, so that no via stack leaves an M6 pad over
+the width limit or an M7 pad without enclosure. The mesh above M5 adds less
+than 0.1% of drop at the workload's power; the drop measured at sign-off is in
+the run records.
 
 Clocks
 ------
