@@ -63,6 +63,9 @@ repair_design
 # Pad only the ends that miss the hold margin, since padding the others adds
 # thousands of buffers and reroutes the nets of late paths too
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+# Price area low against the last picoseconds, which the default price leaves
+# unrepaired once the room looks costly
+set_opt_config -area_per_period $eco_area_per_period
 repair_timing -setup -setup_margin $eco_setup_margin
 set locked {}
 foreach inst [$block getInsts] {

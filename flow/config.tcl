@@ -125,6 +125,7 @@ set routing_adjustment 0.25
 # slack falls short of these margins and repairs up to them, which leaves room
 # for sign-off's own extraction.
 set eco_setup_margin 12
+set eco_area_per_period 20
 set eco_hold_margin 3
 
 # Final stage
