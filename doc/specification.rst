@@ -630,6 +630,11 @@ Clocks
 ------
 
 One ``core_clk`` tree serves the flops, the clock gates and the SRAMs' clock
-gates in the bank channels, with each SRAM balanced to its channel registers.
-The tree's trunk is routed on M5 and M6 with double width and spacing.
-``ring_clk`` has its own small tree in the south-west.
+gates in the bank channels; each SRAM's clock pin is a sink behind its
+channel's gate, balanced with the other gated sinks. The roots of the trees
+(the clock nets at the pins, at each gate's output and at the top buffer) are
+routed with double spacing on every layer. Their width stays at the minimum,
+because the width tables of M5 and M6 allow no width between the minimum and
+five times it (0.12 um on M5, 0.16 um on M6), and a trunk of those widths
+unbalanced the tree (run record ``r04``). ``ring_clk`` has its own small tree
+in the south-west.
