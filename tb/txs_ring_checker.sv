@@ -9,7 +9,12 @@ module txs_ring_checker #(
   // frozen shadow in any design: the acknowledge is seen high through a
   // two-flop synchronizer at the second edge at the earliest, the request
   // drops at the third and the acknowledge is seen low again at the fifth.
-  parameter int FREEZE_MIN = 5
+  parameter int FREEZE_MIN = 5,
+  // The ring has surely seen a core reset once this many of its edges have
+  // found core_rst_n low. The core's synchronizer takes the pin at its next
+  // edge and the ring's two-flop synchronizer needs two ring edges after it,
+  // three at most, and one more is kept as margin.
+  parameter int CORE_SEEN = 4
 ) (
   input  logic       ring_clk,
   input  logic       ring_rst_n,
@@ -38,6 +43,7 @@ module txs_ring_checker #(
   int         since_commit = 1000;
   int         since_ring_rise = 0;
   int         since_core_rise = 0;
+  int         core_low_edges = 0;
   logic       open_strobe = 1'b0;
   logic [7:0] open_data;
   logic       thawed = 1'b1;
@@ -62,11 +68,13 @@ module txs_ring_checker #(
     else if (since_ring_rise < 1000) since_ring_rise++;
     if (core_rst_n !== 1'b1) since_core_rise = 0;
     else if (since_core_rise < 1000) since_core_rise++;
+    if (core_rst_n === 1'b1) core_low_edges = 0;
+    else if (core_low_edges < 1000) core_low_edges++;
     if (since_commit < 1000) since_commit++;
 
-    // Master rules on the bench's own strobes, bar deliberate shifts
-    if (ring_in_commit === 1'b1 || (ring_in_shift === 1'b1 && deliberate !== 1'b1)) begin
-      if (since_commit <= COMMIT_WAIT) begin
+    // Master rules on the bench's own strobes, bar deliberate ones
+    if (ring_in_commit === 1'b1 || ring_in_shift === 1'b1) begin
+      if (since_commit <= COMMIT_WAIT && deliberate !== 1'b1) begin
         fail($sformatf("strobe %0d cycles after a commit", since_commit));
       end
       if (since_ring_rise <= RESET_WAIT) begin
@@ -74,7 +82,7 @@ module txs_ring_checker #(
       end
     end
     if (ring_in_commit === 1'b1) begin
-      if (since_core_rise <= RESET_WAIT) begin
+      if (since_core_rise <= RESET_WAIT && deliberate !== 1'b1) begin
         fail($sformatf("commit %0d cycles after core reset", since_core_rise));
       end
       since_commit = 0;
@@ -129,8 +137,12 @@ module txs_ring_checker #(
       sync_stage1 = 1'b1;
     end
 
-    // A commit freezes the shadow, which must have thawed when the master's wait ends
-    if (active && ring_in_commit === 1'b1) thawed = 1'b0;
+    // A commit freezes the shadow, which must have thawed when the master's wait
+    // ends. A commit that meets the core in reset is ignored and freezes nothing.
+    if (active && ring_in_commit === 1'b1 && core_low_edges <= CORE_SEEN) begin
+      thawed = 1'b0;
+      if (deliberate === 1'b1) fail("deliberate commit strobe before the ring can have seen the core reset");
+    end
     if (ring_rst_n !== 1'b1 || since_commit > COMMIT_WAIT) thawed = 1'b1;
 
     // Shift the shadow model

@@ -13,6 +13,8 @@ module txs_sampler_tb;
   localparam int BOARD_SIZE = 64;
   localparam int COMMIT_WAIT = 24;
   localparam int RESET_WAIT = 8;
+  localparam int CORE_SEEN = 4;
+  localparam int SET0_RESULTS_MIN = 20;
   localparam realtime RING_PERIOD = 4.0;
   localparam realtime RESET_HOLD = 16.0;
   localparam int SWEEP_CYCLES = 10;
@@ -130,7 +132,9 @@ module txs_sampler_tb;
     .longest_outstanding (longest_outstanding)
   );
 
-  txs_ring_checker u_ring_checker (
+  txs_ring_checker #(
+    .CORE_SEEN (CORE_SEEN)
+  ) u_ring_checker (
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),
     .core_rst_n      (core_rst_n),
@@ -198,6 +202,8 @@ module txs_sampler_tb;
   realtime config_settle_time = 0.0;
   int      config_window = 0;
   int      shadow_set = -1;
+  int      set0_window = -1;
+  int      set0_results = 0;
 
   function automatic void config_commit(input int target);
     if (config_settling && $realtime >= config_settle_time) begin
@@ -241,9 +247,10 @@ module txs_sampler_tb;
     else if (ring_high_edge < 0) ring_high_edge = ring_edges;
     if (core_rst_n !== 1'b1) core_high_edge = -1;
     else if (core_high_edge < 0) core_high_edge = ring_edges;
+    // A commit strobe while the core is in reset is ignored
     if (ring_in_commit === 1'b1) begin
       last_commit_edge = ring_edges;
-      if (shadow_set >= 0) config_commit(shadow_set);
+      if (shadow_set >= 0 && core_rst_n === 1'b1) config_commit(shadow_set);
     end
   end
 
@@ -310,6 +317,41 @@ module txs_sampler_tb;
     shadow_set = -1;
     $display("[%0t] ring: commit at ring edge %0d with %0d deliberate shifts behind it, %0d passed on", $realtime,
              last_commit_edge, COMMIT_WAIT, ring_shifts - shifts_before);
+  endtask
+
+  // A commit strobe while the core is in reset, and the shift strobe in the
+  // next ring cycle, break the master rules on purpose and are flagged to the
+  // ring checker. The commit must be ignored, so the shift is passed on and
+  // the core leaves reset on set 0 until the next commit.
+  task automatic commit_in_core_reset();
+    wait_commit_settled();
+    align_to_core();
+    $display("[%0t] core reset with a deliberate commit strobe of set %0d", $realtime, shadow_set);
+    core_rst_n = 1'b0;
+    config_core_reset(1'b0);
+
+    // Commit once the ring has seen the reset, then shift at once
+    repeat (CORE_SEEN) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_deliberate = 1'b1;
+    ring_in_commit = 1'b1;
+    @(negedge ring_clk);
+    ring_in_commit = 1'b0;
+    ring_in_shift = 1'b1;
+    ring_in_data = 8'h5a;
+    @(negedge ring_clk);
+    ring_in_shift = 1'b0;
+    ring_deliberate = 1'b0;
+    shadow_set = -1;
+    if (ring_out_shift !== 1'b1) begin
+      fail("shift strobe behind a commit in core reset not passed on, so the shadow froze");
+    end
+
+    // Release on a core cycle and mark the requests that must use set 0
+    align_to_core();
+    core_rst_n = 1'b1;
+    set0_window = config_window;
+    $display("[%0t] core reset released after the commit at ring edge %0d", $realtime, last_commit_edge);
   endtask
 
   task automatic wait_ring_edges(input int count);
@@ -511,6 +553,16 @@ module txs_sampler_tb;
     end
     if (beats == 1 && latency > latency_max) latency_max = latency;
     if (beats == 1 && latency < latency_min) latency_min = latency;
+
+    // Requests after a commit strobe in core reset
+    if (board_window[slot] == set0_window) begin
+      if (match_alt && !match_exp) begin
+        fail($sformatf("request %0d tag %h uses set 1 after a commit strobe in core reset", board_index[slot],
+                       board_tag[slot]));
+        return;
+      end
+      if (match_exp && !match_alt) set0_results++;
+    end
 
     if (!((board_allow_exp[slot] && match_exp) || (board_allow_alt[slot] && match_alt))) begin
       fail($sformatf("request %0d tag %h: seen miss %b tag %h data %h", board_index[slot], board_tag[slot],
@@ -916,6 +968,13 @@ module txs_sampler_tb;
     wait_commit_settled();
     wait_requests(requests_accepted + 20);
 
+    // Deliberate commit in core reset, then set 1 shifted back and committed
+    commit_in_core_reset();
+    shift_set(1, SET_BYTES);
+    commit_shadow();
+    wait_commit_settled();
+    wait_requests(requests_accepted + 20);
+
     // Reset in each ring cycle of a commit handshake, at three phases
     for (int point = 0; point < 3 * SWEEP_CYCLES; point++) begin
       commit_shadow();
@@ -929,6 +988,13 @@ module txs_sampler_tb;
     wait_commit_settled();
     wait_requests(requests_accepted + 30);
     wait_drained();
+
+    // Results that tell set 0 from set 1 after the commit in core reset
+    $display("[%0t] %0d results on set 0 after the commit in core reset", $realtime, set0_results);
+    if (set0_results < SET0_RESULTS_MIN) begin
+      fail($sformatf("only %0d results after the commit in core reset, at least %0d needed", set0_results,
+                     SET0_RESULTS_MIN));
+    end
   endtask
 
   task automatic run_reset_ring();
