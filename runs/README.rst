@@ -40,3 +40,11 @@ modes and every corner; the layout figures are the sign-off's where it ran.
      - 0
      - 0 (router), 297 (deck)
      - 13,779
+   * - ``r04`` power mesh; wide clock trunk trial
+     - final, GDS, partial sign-off
+     - +11.0 (mesh), -1.3 (trunk)
+     - 0, -1.3
+     - +4.8, +3.2
+     - 0
+     - 0 (router), 0 (deck, two draws)
+     - 13,906
