@@ -47,4 +47,12 @@ modes and every corner; the layout figures are the sign-off's where it ran.
      - +4.8, +3.2
      - 0
      - 0 (router), 0 (deck, two draws)
-     - 13,906
+     - 
+   * - ``r05`` third whole sign-off, recorded
+     - final, GDS, sign-off
+     - +13.8
+     - 0
+     - +4.7
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,839
