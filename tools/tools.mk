@@ -17,4 +17,4 @@ LAYOUT = $(PIN) laypnr -exit
 EQUIVALENCE = $(PIN) eqcheck --config
 
 # Versions for tools/README.rst
-TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+TOOL_VERSIONS = gatesyn --version && laypnr --version && poppy --version && eqcheck --version
