@@ -56,3 +56,11 @@ modes and every corner; the layout figures are the sign-off's where it ran.
      - 0
      - 0 (router), 0 (deck)
      - 13,839
+   * - ``r06`` fourth whole sign-off: SIGNOFF PASS
+     - final, GDS, sign-off
+     - +13.8
+     - 0
+     - +4.7
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,839
