@@ -13,8 +13,5 @@ SYNTHESIS = $(PIN) gatesyn tools/synth.tcl threads=$(THREADS)
 # Layout: one Tcl script a stage, run to its end
 LAYOUT = $(PIN) laypnr -exit
 
-# Equivalence: a job file made from tools/eqcheck.yaml.in
-EQUIVALENCE = $(PIN) eqcheck --config
-
 # Versions for tools/README.rst
 TOOL_VERSIONS = gatesyn --version && laypnr --version && poppy --version && eqcheck --version
