@@ -490,9 +490,10 @@ With resident conflict-free requests, ``out_ready`` at 1 and no fills,
 Window file and chroma fetch
 ============================
 
-The window file holds twelve 64-bit entries, three for each chroma bank. The
-chroma fetch keeps a directory with each entry's slot and address and a valid
-bit. For the request at the head of the direction queue it lists the chroma
+The window file holds twelve entries of one chroma word each, three for each
+chroma bank. It stores the 60 bits that carry pairs, because bits 63:60 are
+never read. The chroma fetch keeps a directory with each entry's slot and
+address and a valid bit. For the request at the head of the direction queue it lists the chroma
 words that its lanes' taps need: in each window row, the words that cover the
 tap columns of both sites in that row. A row needs at most three words.
 
