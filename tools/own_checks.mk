@@ -6,6 +6,6 @@
 # Four-state simulation, compiled and run at once
 SIMULATE = $(PIN) poppy sim --threads $(THREADS)
 
-# Kit cell models for the four-state netlist run, without timing checks
+# Kit cell models for the four-state netlist runs, without timing checks
 SIMULATE_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIMULATE_NETLIST_OPTIONS = -nospecify
