@@ -208,7 +208,8 @@ OWN_BUILD = build/own
 
 scan-sim:
 	$(PIN) python3 scripts/scan_shift_sim.py --build $(BUILD) --out $(OWN_BUILD) --layout "$(LAYOUT)" \
-	    --threads $(THREADS)
+	    --simulate "$(SIMULATE)" --cell-models $(SIMULATE_CELL_MODELS) \
+	    --netlist-options="$(SIMULATE_NETLIST_OPTIONS)"
 
 reset-xcheck:
 	$(PIN) python3 scripts/reset_xcheck.py --build $(BUILD) --out $(OWN_BUILD) --layout "$(LAYOUT)" \

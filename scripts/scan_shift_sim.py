@@ -18,21 +18,27 @@ the netlist must lie on a chain.
 
 The netlist is build/txs_sampler/6_final.v when it exists; until then one is
 written from 5_route.odb into build/own/ with the layout command given in
---layout. The cell models are made from the slow-corner Liberty files by
-Yosys, with the bench's own models of the clock gate and the SRAM, and the
-netlist runs in Verilator.
+--layout. It runs in the four-state simulator given in --simulate, with the
+kit's cell models from --cell-models and without timing checks. The kit has
+models for RVT only, so each LVT and SLVT cell is mapped onto its RVT twin by
+a generated wrapper. The clock gate and the SRAM use the bench's own models
+in tb/models, and the kit's clock gate model of the same name is left out.
+Every register starts unknown, so each scan_out is unknown until the first
+known bit has passed through the whole chain. At the traced delay every later
+bit must be known and equal to the one shifted in.
 
 Exits 1 on any chain that fails, on a missing input, on a netlist line or
-trace line that cannot be read, and when a tool fails. It was seen to fail on
-a doctored netlist (build/own/bad_scan.v) in which the SI pin of one flop of
-chain 5 was tied to the scan flop two stages back. The chain then came out
-one flop short, 566 against the 567 recorded, in the trace and the simulation
-alike, and one scan flop lay on no chain.
+trace line that cannot be read, and when a tool fails or runs past
+--timeout. It was seen to fail on a doctored copy of 6_final.v in which the
+SI pin of one flop of chain 5 was tied to the scan flop two stages back. The
+chain then came out one flop short, 566 against the 567 recorded, in the
+trace and the simulation alike, and one scan flop lay on no chain.
 """
 
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
 import time
@@ -52,36 +58,64 @@ def stop(text):
     sys.exit(1)
 
 
-def run(command, log_path, **options):
-    text = command if isinstance(command, str) else " ".join(command)
+def run(command, log_path, timeout=None):
+    text = " ".join(command)
     print("run: " + (text if len(text) < 300 else text[:300] + " ..."), flush=True)
     start = time.time()
     with open(log_path, "w") as log:
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, **options)
+        try:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            stop("%s did not finish within %d s (log %s)" % (command[0], timeout, log_path))
+        except OSError as error:
+            stop("%s could not be started: %s" % (command[0], error))
     print("  %.0f s, log %s" % (time.time() - start, log_path), flush=True)
     if result.returncode != 0:
         with open(log_path) as log:
             tail = log.read().splitlines()[-20:]
         print("\n".join("  | " + line for line in tail))
-        stop("%s exited %d" % (command if isinstance(command, str) else command[0], result.returncode))
+        stop("%s exited %d" % (command[0], result.returncode))
 
 
 # Netlist reading
 
 def read_models(path):
-    """Return each cell model's port directions."""
+    """Return each module's port directions."""
+    text = re.sub(r"//[^\n]*", "", open(path).read())
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
     models = {}
-    name = None
-    for line in open(path):
-        found = re.match(r"\s*module\s+(\S+?)\s*\(", line)
-        if found:
-            name = found.group(1)
-            models[name] = {}
-            continue
-        found = re.match(r"\s*(input|output)\s+(?:\[[^\]]*\]\s*)?([A-Za-z_]\w*)\s*;", line)
-        if found and name:
-            models[name][found.group(2)] = found.group(1)
+    for name, body in re.findall(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, flags=re.M | re.S):
+        ports = {}
+        for direction, names in re.findall(r"\b(input|output)\b([^;]*?)(?=\binput\b|\boutput\b|;|\))", body):
+            names = re.sub(r"\[[^\]]*\]|\b(?:logic|wire|reg)\b", " ", names)
+            for pin in re.findall(r"[A-Za-z_]\w*", names):
+                ports[pin] = direction
+        models[name] = ports
     return models
+
+
+def drop_modules(source, names, path):
+    """Copy a model file without the named modules."""
+    text = open(source).read()
+    pattern = r"^[ \t]*module\s+(%s)\b.*?^[ \t]*endmodule[^\n]*\n" % "|".join(map(re.escape, names))
+    text, count = re.subn(pattern, "", text, flags=re.M | re.S)
+    with open(path, "w") as handle:
+        handle.write(text)
+    return count
+
+
+def write_wrappers(cells, models, path):
+    """Write LVT and SLVT cells as wrappers of their RVT twins."""
+    with open(path, "w") as handle:
+        for cell in sorted(cells):
+            twin = re.sub(r"_(L|SL)$", "_R", cell)
+            if twin not in models:
+                stop("no RVT model for %s" % cell)
+            pins = list(models[twin].items())
+            handle.write("module %s (%s);\n" % (cell, ", ".join(pin for pin, _ in pins)))
+            for pin, direction in pins:
+                handle.write("  %s %s;\n" % (direction, pin))
+            handle.write("  %s u_twin (%s);\nendmodule\n" % (twin, ", ".join(".%s(%s)" % (p, p) for p, _ in pins)))
 
 
 def split_statements(text):
@@ -229,14 +263,14 @@ def find_netlist(build, out, layout, stop):
 # Stream checks
 
 def read_trace(path, cycles):
+    """Return scan_in as words and scan_out as bit strings, bit 0 last."""
     inputs, outputs = [], []
     for number, line in enumerate(open(path), 1):
-        found = re.match(r"([0-9a-fA-F]{8}) ([0-9a-fA-FxXzZ]{8})$", line.strip())
+        found = re.match(r"([0-9a-fA-F]{8}) ([01xXzZ]{32})$", line.strip())
         if not found:
             stop("unreadable trace line %d: %r" % (number, line[:60]))
         inputs.append(int(found.group(1), 16))
-        text = found.group(2)
-        outputs.append(None if re.search(r"[xXzZ]", text) else int(text, 16))
+        outputs.append(found.group(2).lower())
     if len(inputs) != cycles:
         stop("the trace has %d cycles, %d expected" % (len(inputs), cycles))
     return inputs, outputs
@@ -244,12 +278,13 @@ def read_trace(path, cycles):
 
 def measure(inputs, outputs, chain, longest, window):
     """Find the delay and inversion under which scan_out repeats scan_in."""
-    if any(word is None for word in outputs):
-        return []
     stream_in = "".join(str((word >> chain) & 1) for word in inputs)
-    stream_out = "".join(str((word >> chain) & 1) for word in outputs)
+    stream_out = "".join(bits[31 - chain] for bits in outputs)
     inverted_in = stream_in.translate(str.maketrans("01", "10"))
     found = []
+
+    # An unknown bit matches neither value, so a delay shorter than the chain,
+    # whose window still holds unknown bits, cannot match
     for lag in range(1, longest + 1):
         if len(stream_in) - lag < window:
             break
@@ -266,7 +301,10 @@ def main():
     parser.add_argument("--out", default="build/own")
     parser.add_argument("--netlist", help="netlist to simulate in place of the final one")
     parser.add_argument("--layout", help="layout command that runs a Tcl script")
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--simulate", required=True, help="four-state simulation command")
+    parser.add_argument("--cell-models", required=True, help="folder of the kit's cell models")
+    parser.add_argument("--netlist-options", default="", help="simulator options for the netlist run")
+    parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--chains", type=int, default=32)
     parser.add_argument("--chain-limit", type=int, default=600)
     parser.add_argument("--top", default="txs_sampler")
@@ -279,34 +317,53 @@ def main():
         stop("no netlist at %s" % netlist)
     print("netlist: %s" % netlist, flush=True)
 
-    # Make the cell models from Liberty
-    models_path = os.path.join(args.out, "scan_cells.v")
-    library = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lib/NLDM")
-    libraries = []
-    for flavour in ("LVT", "SLVT", "RVT"):
-        for group in ("INVBUF_%s_SS_nldm_220122.lib.gz", "AO_%s_SS_nldm_211120.lib.gz", "OA_%s_SS_nldm_211120.lib.gz",
-                      "SIMPLE_%s_SS_nldm_211120.lib.gz", "SEQ_%s_SS_nldm_220123.lib"):
-            path = os.path.join(library, "asap7sc7p5t_" + group % flavour)
-            if not os.path.exists(path):
-                stop("no Liberty file %s" % path)
-            libraries.append(path)
-    commands = "".join("read_liberty -ignore_miss_func %s; " % path for path in libraries)
-    run(["yosys", "-q", "-p", commands + "write_verilog -noattr " + models_path],
-        os.path.join(args.out, "scan_cells.log"))
-    models = read_models(models_path)
-    for extra in ("tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/fakeram_256x64.sv"):
-        if not os.path.exists(extra):
-            stop("no model %s" % extra)
-        for name, ports in read_models(extra).items():
-            models[name] = ports
-    print("models: %d cells from Liberty, clock gate and SRAM from tb/models" % (len(models) - 2), flush=True)
+    # Gather the kit's RVT models and the bench's own
+    kit = sorted(os.path.join(args.cell_models, name) for name in os.listdir(args.cell_models)
+                 if re.match(r"asap7sc7p5t_\w+_RVT_TT_\d+\.v$", name))
+    empty = os.path.join(args.cell_models, "empty.v")
+    if len(kit) != 5 or not os.path.exists(empty):
+        stop("expected five RVT model files and empty.v in %s" % args.cell_models)
+    bench_files = ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/fakeram_256x64.sv"]
+    bench = {}
+    for path in bench_files:
+        if not os.path.exists(path):
+            stop("no model %s" % path)
+        bench.update(read_models(path))
+    models = {}
+    model_files = []
+    for path in kit + [empty]:
+        found = read_models(path)
+        if not found:
+            stop("no modules in %s" % path)
 
-    # Read the netlist and give physical-only cells an empty model
+        # Leave out the kit's own model of a cell that tb/models defines
+        clash = sorted(set(found) & set(bench))
+        if clash:
+            copy = os.path.join(args.out, "scan_" + os.path.basename(path))
+            if drop_modules(path, clash, copy) != len(clash):
+                stop("could not take %s out of %s" % (", ".join(clash), path))
+            print("models: %s from tb/models in place of the kit's (%s)" % (", ".join(clash), copy), flush=True)
+            for name in clash:
+                del found[name]
+            path = copy
+        models.update(found)
+        model_files.append(path)
+    models.update(bench)
+    print("models: %d kit cells in %d files, %d from tb/models" % (len(models) - len(bench), len(model_files),
+                                                                  len(bench)), flush=True)
+
+    # Read the netlist, map LVT and SLVT cells onto RVT, stub physical-only cells
     instances, assigns, ports = read_netlist(netlist, args.top)
     print("netlist: %d instances, %d assigns" % (len(instances), len(assigns)), flush=True)
     used = {}
     for name, cell, pins in instances:
         used.setdefault(cell, []).append(pins)
+    flavoured = [cell for cell in used if cell not in models and re.search(r"_(L|SL)$", cell)]
+    wrapper_path = os.path.join(args.out, "scan_flavours.v")
+    write_wrappers(flavoured, models, wrapper_path)
+    for cell in flavoured:
+        models[cell] = models[re.sub(r"_(L|SL)$", "_R", cell)]
+    print("models: %d LVT and SLVT cells mapped onto RVT models" % len(flavoured), flush=True)
     stubs = []
     for cell, connections in sorted(used.items()):
         if cell in models:
@@ -344,18 +401,17 @@ def main():
         stop("%s records %d chains, %d expected" % (stitch_log, len(recorded), args.chains))
     print("stitch: %d chain lengths read from %s" % (len(recorded), stitch_log), flush=True)
 
-    # Build and run the simulation
+    # Run the simulation from an unknown state
     cycles = 2 * max(longest, args.chain_limit) + 200
-    build = os.path.join(args.out, "scan_obj")
-    sources = ["scripts/scan_shift_sim.sv", netlist, models_path, stub_path,
-               "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/fakeram_256x64.sv"]
-    run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "scan_shift_tb",
-         "--x-assign", "unique", "--x-initial", "unique", "-j", str(args.threads), "--build-jobs", str(args.threads),
-         "-Mdir", build, "-o", "scan_shift_tb"] + sources,
-        os.path.join(args.out, "scan_build.log"))
     trace_path = os.path.join(args.out, "scan_trace.txt")
-    run([os.path.join(build, "scan_shift_tb"), "+verilator+rand+reset+2", "+verilator+seed+7",
-         "+cycles=%d" % cycles, "+trace=%s" % trace_path], os.path.join(args.out, "scan_run.log"))
+    if os.path.exists(trace_path):
+        os.remove(trace_path)
+    sources = [netlist, wrapper_path, stub_path] + model_files + bench_files + ["scripts/scan_shift_sim.sv"]
+    run(shlex.split(args.simulate) + shlex.split(args.netlist_options) + sources +
+        ["--top", "scan_shift_tb", "+cycles=%d" % cycles, "+trace=%s" % trace_path],
+        os.path.join(args.out, "scan_run.log"), args.timeout)
+    if not os.path.exists(trace_path):
+        stop("the simulation wrote no trace %s" % trace_path)
     inputs, outputs = read_trace(trace_path, cycles)
 
     # Judge each chain by its trace and its streams

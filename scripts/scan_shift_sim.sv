@@ -72,7 +72,7 @@ module scan_shift_tb;
         scan_in[chain] = lfsr[chain][0];
         lfsr[chain] = step(lfsr[chain]);
       end
-      $fdisplay(trace, "%08h %08h", scan_in, scan_out);
+      $fdisplay(trace, "%08h %b", scan_in, scan_out);
     end
 
     $fclose(trace);
