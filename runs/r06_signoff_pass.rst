@@ -30,6 +30,49 @@ drop of 1.32%; no DRC marker beyond the stock rules' 79,366 in the windows the
 deck ran. The SRAMs' typical-only Liberty makes power, IR drop and the bank
 channels' slack estimates.
 
+Window file read ports
+======================
+
+``make layout-figures`` on the same layout gives, for each of the six read
+ports, the worst setup slack of its one-cycle read (from the registered select
+through the entry multiplexer to the lane's input register) and its longest
+routed net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Worst slack at SS, ps
+     - Worst slack at FF, ps
+     - Longest net, um
+   * - 0
+     - 37.7
+     - 338.6
+     - 125.9
+   * - 1
+     - 42.4
+     - 331.5
+     - 124.5
+   * - 2
+     - 34.3
+     - 331.4
+     - 127.4
+   * - 3
+     - 36.8
+     - 321.1
+     - 130.3
+   * - 4
+     - 37.3
+     - 336.2
+     - 107.0
+   * - 5
+     - 35.3
+     - 331.0
+     - 132.0
+
+The same run measured 15.7% SLVT cells, and on M7 28.2% of the tracks with
+signal wires and 24.4% with power straps, none inside the reserved bands.
+
 What this run does not cover
 ============================
 
