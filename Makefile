@@ -171,14 +171,17 @@ flowcheck: $(BUILD)/$(CHECK_STAGE).odb
 check: $(BUILD)/5_route.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/5_route.def --floorplan $(BUILD)/2_1_floorplan.def
 
-# SIGNOFF_FLAGS passes options such as -j or --out to the partial runs
+# SIGNOFF_FLAGS passes options such as --out to the partial runs. The whole
+# run at full parallelism ran out of memory in the RTL check, so every run
+# takes SIGNOFF_JOBS cores.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
 early: $(BUILD)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --early $(BUILD)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --early $(BUILD)/3_place.def
 
 # The equivalence target joins the test once it is defined
 test:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --only lock,design,bench,coverage,mutants
 	$(MAKE) route
 	$(MAKE) flowcheck
 	$(MAKE) early
@@ -190,7 +193,7 @@ test:
 # sign-off and the project's own checks
 signoff:
 	$(MAKE) final gds views
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	@$(MAKE) -q own-checks >/dev/null 2>&1; if [ $$? -eq 2 ]; then echo "signoff: no own-checks target, own checks not run"; \
 	else $(MAKE) own-checks; fi
 
