@@ -64,3 +64,11 @@ modes and every corner; the layout figures are the sign-off's where it ran.
      - 0
      - 0 (router), 0 (deck)
      - 13,839
+   * - ``r07`` ``make signoff`` from a clean checkout: SIGNOFF PASS
+     - final, GDS, views, sign-off, own checks
+     - +13.8
+     - 0
+     - +4.7
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,839
