@@ -1,23 +1,29 @@
-# Perdita-TXS hand-off views at one corner
+# Perdita-TXS hand-off views at one corner and mode
 
 source flow/config.tcl
 source flow/common.tcl
 
 set corner $env(CORNER)
+set mode [expr {[info exists env(MODE)] ? $env(MODE) : "func"}]
 set tag [dict get $corner_tags $corner]
 set view_dir $build_dir/views
+set name [expr {$mode eq "func" ? "${design}_$tag" : "${design}_${mode}_$tag"}]
 file mkdir $view_dir
 
 read_libraries $corner
 read_db $build_dir/6_final.odb
 set block [ord::get_db_block]
 
-# Take the functional constraints without the port drivers, since the timing
-# model would count the clock port's driving cell into every arc
-set handle [open $func_sdc]
-set lines [lsearch -all -inline -not -regexp [split [read $handle] \n] {^\s*set_driving_cell\s}]
+# Take the mode's constraints without the port drivers, since the timing
+# model would count the clock port's driving cell into every arc. Shift mode
+# also drops the case values of scan_en and test_mode, so that both get setup
+# and hold arcs against the shift clock; the top holds test_mode instead.
+set dropped {^\s*set_driving_cell\s}
+if {$mode eq "shift"} { append dropped {|^\s*set_case_analysis\s.*\[get_ports (scan_en|test_mode)\]} }
+set handle [open constraints/txs_sampler_$mode.sdc]
+set lines [lsearch -all -inline -not -regexp [split [read $handle] \n] $dropped]
 close $handle
-set view_sdc $view_dir/${design}_$tag.sdc
+set view_sdc $view_dir/$name.sdc
 set handle [open $view_sdc w]
 puts $handle [join $lines \n]
 close $handle
@@ -31,8 +37,16 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Write the timing view
-write_timing_model -library_name ${design}_$tag -cell_name $design $view_dir/${design}_$tag.lib
-if {$corner ne "slow"} { exit }
+write_timing_model -library_name $name -cell_name $design $view_dir/$name.lib
+
+# Report the power at this corner: leakage at the default activity, and in
+# the functional mode the workload's activity from the final netlist
+report_power -format json -digits 6 > $view_dir/$name.leakage.json
+if {$mode eq "func"} {
+    read_saif -scope $design $env(ACTIVITY)
+    report_power -format json -digits 6 > $view_dir/$name.workload.json
+}
+if {$corner ne "slow" || $mode ne "func"} { exit }
 
 # Write the abstract without the M7 band blockages, so that the top can run
 # its display bus over the block there; the session saves no database. The

@@ -81,6 +81,7 @@ workload = "test=workload"
 committed = "views/txs_sampler.lef"
 built = "$layout/views/txs_sampler.lef"
 
+# Functional and shift timing views at both corners, paired by name
 [[rebuilt]]
 committed = "views/txs_sampler_*.lib"
 built = "$layout/views/txs_sampler_*.lib"
