@@ -1,7 +1,8 @@
 # Tool commands of the project's own checks
 #
-# The scripts under scripts/ take these commands as arguments, so that they
-# name no tool themselves. LAYOUT comes from tools.mk.
+# The scripts under scripts/ and flow/workload_activity.py take these
+# commands as arguments, so that they name no tool themselves. LAYOUT comes
+# from tools.mk.
 
 # Four-state simulation, compiled and run at once
 SIMULATE = $(PIN) poppy sim --threads $(THREADS)
