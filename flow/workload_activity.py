@@ -161,7 +161,7 @@ def main():
         else:
             top_names.append(name)
     instance_pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", flags=re.M | re.S)
-    pin_pattern = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)")
+    pin_pattern = re.compile(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+|[^()\s]*)\s*\)")
     instances = 0
     pins = 0
     with open(args.out + ".part", "w") as out:
@@ -177,14 +177,24 @@ def main():
         for cell, instance, connections in instance_pattern.findall(body.group(1)):
             if cell in ("input", "output", "wire", "assign"):
                 continue
+            found = pin_pattern.findall(connections)
+            if len(found) != len(re.findall(r"(?:^|[(,])\s*\.\w+\s*\(", connections)):
+                stop("unreadable connections of %s" % instance)
             entries = []
-            for pin, net in pin_pattern.findall(connections):
-                if not net or re.match(r"\d+'[bh]", net):
-                    continue
-                key = escape(net[1:] if net.startswith("\\") else net)
-                if key not in records:
-                    stop("no record of net %s at %s/%s" % (net, instance, pin))
-                entries.append("(%s %s)" % (pin, records[key]))
+            for pin, net in found:
+                # A bus pin takes a concatenation, its highest bit first
+                if net.startswith("{"):
+                    bits = [bit.strip() for bit in net[1:-1].split(",")]
+                    pairs = [("%s[%d]" % (pin, len(bits) - 1 - index), bit) for index, bit in enumerate(bits)]
+                else:
+                    pairs = [(pin, net)]
+                for pin_name, net_name in pairs:
+                    if not net_name or re.match(r"\d+'[bh]", net_name):
+                        continue
+                    key = escape(net_name[1:] if net_name.startswith("\\") else net_name)
+                    if key not in records:
+                        stop("no record of net %s at %s/%s" % (net_name, instance, pin_name))
+                    entries.append("(%s %s)" % (escape(pin_name), records[key]))
             if entries:
                 name = instance[1:] if instance.startswith("\\") else instance
                 out.write("(INSTANCE %s\n(NET\n%s\n)\n)\n" % (escape(name), "\n".join(entries)))
