@@ -30,6 +30,14 @@ build/own/figures_CORNER.spef. The figures are:
   that the floorplan's query finds (flow/common.tcl, unit_instances) inside
   it, and the length of its edge, in 1 um steps, that lane cells line within
   2 um outside it.
+- the query's cells by class, inside and outside the region: the netlist's
+  registers and clock gates (limit: none outside) and its logic, and the
+  cells that timing repair added (source TIMING in the database). An added
+  buffer is classed by its chain of buffers: a clock net, a chain from the
+  scan enable, one that ends only at scan inputs, one that starts outside the
+  query (nets into the file), one that starts inside and ends outside it
+  (repeaters on the read nets), or one inside the file's own logic. Added
+  cells that are not buffers are logic rebuilt by repair.
 
 With --placed it measures a placed database (--db) on wires estimated from
 the placement, leaves out the M7 figures, and gives each read port's longest
@@ -44,7 +52,9 @@ The table is printed and written to build/own/figures.txt. Exits 1 on a
 violated limit, on a missing input, when a session fails, and on a figure line
 that cannot be read. It was seen to fail on a doctored copy of the final
 database (build/own/bad_figures.odb) in which every RVT logic cell had been
-swapped for its SLVT twin, with an SLVT share of 75.3%.
+swapped for its SLVT twin, with an SLVT share of 75.3%, and on a doctored copy
+of the placed database (build/own/bad_window.odb) in which five window file
+registers had left the group and the region.
 """
 
 import argparse
@@ -68,7 +78,7 @@ def stop(text):
 
 def read_figures(path, corner, placed):
     """Read one session's figure lines, refusing any that it does not know."""
-    figures = {"clock": {}, "port": {}, "port_path": {}, "band_net": []}
+    figures = {"clock": {}, "port": {}, "port_path": {}, "band_net": [], "window_class": {}}
     patterns = {
         "corner": r"corner (\w+) (\S+)$",
         "parasitics": r"parasitics (\S+)$",
@@ -80,6 +90,7 @@ def read_figures(path, corner, placed):
         "port": r"port (\d) (\d+) (\d+) (-?[\d.]+) ([\d.]+) (\S+)$",
         "port_path": r"port_path (\d) (\S+) (\S+)$",
         "window": r"window" + r" (\d+)" * 4 + r" ([\d.]+)" * 4 + r" (\d+)" * 6 + "$",
+        "window_class": r"window_class (\w+) (\d+) (\d+)$",
     }
     for number, line in enumerate(open(path), 1):
         line = line.strip()
@@ -97,6 +108,8 @@ def read_figures(path, corner, placed):
             figures["port_path"][int(values[0])] = values[1:]
         elif key == "band_net":
             figures["band_net"].append(values[0])
+        elif key == "window_class":
+            figures["window_class"][values[0]] = (int(values[1]), int(values[2]))
         else:
             figures[key] = values
     for key in ("corner", "parasitics", "utilization", "cells", "window") + (() if placed else ("m7",)):
@@ -106,6 +119,8 @@ def read_figures(path, corner, placed):
         stop("%s is for corner %s" % (path, figures["corner"][0]))
     if sorted(figures["clock"]) != ["core_clk", "ring_clk"]:
         stop("%s lacks a clock figure" % path)
+    if sorted(figures["window_class"]) != sorted(WINDOW_CLASSES):
+        stop("%s lacks a window file class figure" % path)
     if sorted(figures["port"]) != list(range(6)) or sorted(figures["port_path"]) != list(range(6)):
         stop("%s lacks a read-port figure" % path)
     return figures
@@ -219,6 +234,7 @@ def main():
     row("region edge lined by lanes (um)", "%d of %d (%.0f%%)" % (shared, perimeter, 100.0 * shared / perimeter),
         "", "", None)
     row("  west / east / south / north", "%d / %d / %d / %d" % (west, east, south, north), "", "", None)
+    add_window_classes(row, slow, unit)
 
     # M7
     if args.placed:
@@ -238,6 +254,37 @@ def main():
     # Read ports
     add_ports(rows, row, slow, fast, "longest routed net")
     report(rows, slow, fast, database, failures, args.out)
+
+
+# ---- Window file query by class: begin ----
+
+WINDOW_CLASSES = {
+    "registers": "registers and clock gates",
+    "logic": "read and write logic of the netlist",
+    "read_repeaters": "repeaters on the read nets to the lanes",
+    "file_buffers": "buffers inside its own logic",
+    "scan_path": "buffers on the scan path",
+    "scan_enable": "scan enable buffers",
+    "write_buffers": "buffers on nets into the file",
+    "rebuilt_logic": "logic rebuilt by timing repair",
+    "clock": "clock tree buffers",
+}
+
+
+def add_window_classes(row, slow, unit):
+    classes = slow["window_class"]
+    total = sum(inside + outside for inside, outside in classes.values())
+    if total != unit:
+        stop("the window file classes hold %d cells, the query %d" % (total, unit))
+    row("window file cells by query and class", "inside / outside", "", "", None)
+    for key, label in WINDOW_CLASSES.items():
+        inside, outside = classes[key]
+        if key == "registers":
+            row("  " + label, "%d / %d" % (inside, outside), "", "0 outside", outside == 0)
+        else:
+            row("  " + label, "%d / %d" % (inside, outside), "", "", None)
+
+# ---- Window file query by class: end ----
 
 
 def add_ports(rows, row, slow, fast, length):

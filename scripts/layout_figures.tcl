@@ -166,6 +166,114 @@ figure window $grouped $grouped_inside [llength $window_cells] $window_inside \
     [format %.2f [expr {double($rx1) / $dbu}]] [format %.2f [expr {double($ry1) / $dbu}]] \
     $perimeter $shared {*}[dict values $sides]
 
+# ---- Window file query by class: begin ----
+
+# Sort the cells that the query finds: the netlist's registers, clock gates
+# and logic, and the cells that timing repair added after the floorplan. Repair
+# puts some of its cells in the group, and the exclusive region keeps the
+# others out. An added buffer is named by what its chain of buffers serves.
+proc buffer_cell {inst} {
+    return [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]
+}
+proc signal_inputs {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+        lappend found $net
+    }
+    return $found
+}
+proc chain_source {inst} {
+    while 1 {
+        set nets [signal_inputs $inst]
+        if {[llength $nets] != 1} { return $inst }
+        set net [lindex $nets 0]
+        foreach bterm [$net getBTerms] { return "port [$bterm getName]" }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "none" }
+        if {![buffer_cell $driver]} { return $driver }
+        set inst $driver
+    }
+}
+proc chain_sinks {inst} {
+    set sinks {}
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set queue [lassign $queue cell]
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+            foreach bterm [$net getBTerms] { lappend sinks [list port [$bterm getName]] }
+            foreach load [$net getITerms] {
+                if {[$load getInst] eq $cell || ![$load isInputSignal]} continue
+                if {[buffer_cell [$load getInst]]} {
+                    lappend queue [$load getInst]
+                } else {
+                    lappend sinks [list [$load getInst] [[$load getMTerm] getName]]
+                }
+            }
+        }
+    }
+    return $sinks
+}
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+set window_classes {registers logic read_repeaters write_buffers scan_enable scan_path file_buffers clock rebuilt_logic}
+set class_counts [dict create]
+foreach class $window_classes { dict set class_counts $class [list 0 0] }
+set window_members [dict create]
+foreach inst $window_cells { dict set window_members $inst 1 }
+foreach inst $window_cells {
+    set sequential [regexp {^(SDFH|DFF|ICG|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]
+    if {$sequential} {
+        set class registers
+    } elseif {[$inst getSourceType] ne "TIMING"} {
+        set class logic
+    } elseif {![buffer_cell $inst]} {
+        set class rebuilt_logic
+    } elseif {[drives_clock $inst]} {
+        set class clock
+    } else {
+        set source [chain_source $inst]
+        set sinks [chain_sinks $inst]
+        set scan_only [llength $sinks]
+        set outside_sinks 0
+        foreach sink $sinks {
+            lassign $sink load pin
+            if {$pin ne "SI"} { set scan_only 0 }
+            if {$load eq "port" || ![dict exists $window_members $load]} { incr outside_sinks }
+        }
+        if {$source eq "port scan_en"} {
+            set class scan_enable
+        } elseif {$scan_only} {
+            set class scan_path
+        } elseif {[string match "port *" $source] || $source eq "none" || ![dict exists $window_members $source]} {
+            set class write_buffers
+        } elseif {$outside_sinks} {
+            set class read_repeaters
+        } else {
+            set class file_buffers
+        }
+    }
+    lassign [dict get $class_counts $class] inside outside
+    if {[inside_region $inst]} { incr inside } else { incr outside }
+    dict set class_counts $class [list $inside $outside]
+}
+foreach class $window_classes {
+    figure window_class $class {*}[dict get $class_counts $class]
+}
+
+# ---- Window file query by class: end ----
+
 if {!$placed} {
     # Find the M7 bands from the settings, as the floorplan places them
     set die [$block getDieArea]
