@@ -18,13 +18,14 @@ export THREADS
 PYTHON_EXE ?= python3
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn scan place cts route eco final gds views picture flowcheck check early test \
+.PHONY: synth floorplan pdn scan spares place cts route eco final gds views picture flowcheck check early test \
     signoff tool-versions clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_2_pdn.odb
 scan: $(BUILD)/2_3_scan.odb
+spares: $(BUILD)/2_4_spares.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
@@ -69,9 +70,18 @@ $(BUILD)/2_3_scan.stamp: $(BUILD)/2_2_pdn.odb FORCE
 $(BUILD)/2_3_scan.odb: $(BUILD)/2_3_scan.stamp
 	SYNCHRONIZERS=$(BUILD)/synchronizers.txt $(LAYOUT) flow/2_3_scan.tcl 2>&1 | tee $(BUILD)/2_3_scan.log
 
+# Spare cells, fixed in place ahead of global placement. SPARES matches their
+# names (spare_prefix in flow/config.tcl) for the checks that leave them out.
+SPARES = spare_*
+$(BUILD)/2_4_spares.stamp: $(BUILD)/2_3_scan.odb FORCE
+	$(call stamp,$@,$(BUILD)/2_3_scan.odb flow/2_4_spares.tcl $(FLOW_COMMON))
+
+$(BUILD)/2_4_spares.odb: $(BUILD)/2_4_spares.stamp
+	$(LAYOUT) flow/2_4_spares.tcl 2>&1 | tee $(BUILD)/2_4_spares.log
+
 # Placement, scan stitching and timing repair
-$(BUILD)/3_place.stamp: $(BUILD)/2_3_scan.odb FORCE
-	$(call stamp,$@,$(BUILD)/2_3_scan.odb flow/3_place.tcl $(FLOW_COMMON))
+$(BUILD)/3_place.stamp: $(BUILD)/2_4_spares.odb FORCE
+	$(call stamp,$@,$(BUILD)/2_4_spares.odb flow/3_place.tcl $(FLOW_COMMON))
 
 $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
 	$(LAYOUT) flow/3_place.tcl 2>&1 | tee $(BUILD)/3_place.log
@@ -126,7 +136,8 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
 	$(call stage_reports,6_final,spef)
 
 final: $(BUILD)/6_final.odb
-	python3 scripts/check_flow.py --reports $(BUILD)/reports/6_final --router-drc $(BUILD)/$(FINAL_INPUT)_drc.rpt
+	python3 scripts/check_flow.py --reports $(BUILD)/reports/6_final --router-drc $(BUILD)/$(FINAL_INPUT)_drc.rpt \
+	    --spares '$(SPARES)'
 
 # GDS: the final DEF with the kit's cell layouts. The SRAM ships no layout and
 # stays an empty black box, as sign-off takes it.
@@ -183,7 +194,8 @@ doc/layout.png: $(BUILD)/6_final.odb flow/picture.py
 CHECK_STAGE ?= 5_route
 flowcheck: $(BUILD)/$(CHECK_STAGE).odb
 	$(call stage_reports,$(CHECK_STAGE))
-	python3 scripts/check_flow.py --reports $(BUILD)/reports/$(CHECK_STAGE) --router-drc $(BUILD)/$(CHECK_STAGE)_drc.rpt
+	python3 scripts/check_flow.py --reports $(BUILD)/reports/$(CHECK_STAGE) --router-drc $(BUILD)/$(CHECK_STAGE)_drc.rpt \
+	    --spares '$(SPARES)'
 
 check: $(BUILD)/5_route.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/5_route.def --floorplan $(BUILD)/2_1_floorplan.def

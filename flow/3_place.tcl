@@ -3,7 +3,7 @@
 source flow/config.tcl
 source flow/common.tcl
 
-read_stage 2_3_scan
+read_stage 2_4_spares
 set block [ord::get_db_block]
 set_max_fanout $max_fanout [current_design]
 
@@ -53,10 +53,11 @@ proc order_chains {flops count} {
     return $chains
 }
 
-# Collect the scan flops by clock
+# Collect the scan flops by clock, the spares left out
 set domains [dict create core_clk {} ring_clk {}]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match $spare_prefix* [$inst getName]]} continue
     set source [clock_source [$inst findITerm CLK]]
     if {![dict exists $domains $source]} { error "scan: [$inst getName] is clocked from '$source'" }
     dict lappend domains $source $inst

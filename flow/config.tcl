@@ -114,6 +114,19 @@ set scan_chain_limit 600
 set scan_skip_modules {txs_sync_2ff txs_reset_sync}
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
+# Spare cells
+# Clusters of spare gates, a scan flop and a clock gate for metal-only fixes,
+# each with its inputs on the clusters' own tie-low cells. The pitch sets the
+# distance from any cell to the nearest cluster (specification, section Spare
+# cells).
+set spare_prefix spare_
+set spare_flavour R
+set spare_kinds {NAND2x1 NOR2x1 AOI21x1 AOI22x1 OAI21x1 OAI22x1 XOR2x1 XNOR2x1 INVx1 INVx2 BUFx2 BUFx4 SDFHx1 ICGx1}
+set spare_tie TIELOx1
+set spare_pitch 20.0
+set spare_rows 2
+set spare_reach 25.0
+
 # Placement
 set place_density 0.70
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* DFFLQ* DHLx* DLLx*}

@@ -6,7 +6,9 @@ one session for each mode and corner) and fails on what the next stages and
 sign-off cannot live with:
 
 - an endpoint without a constraint (check_setup), other than an input port
-  that drives nothing, and any other gap that check_setup reports
+  that drives nothing, and any other gap that check_setup reports; the clock
+  pins of spare flops (--spares, an instance pattern), which are tied low and
+  so unclocked, are noted instead
 - a constraint that matches nothing while the SDC is read
 - a macro that overlaps another, lies off the manufacturing grid or outside
   the die, or is not placed
@@ -30,7 +32,9 @@ nothing, a setup slack of -7.5 ps (a note instead, once a pending row named
 it), a register input added to the unconstrained endpoints, one macro moved
 onto its neighbour and another out of the die, an open supply pin and a
 router violation. A copy with a session log removed and the layout report cut
-short failed as well.
+short failed as well. A copy of the reports of the layout with spare cells,
+in which one unclocked pin had been renamed from a spare flop's to a
+functional flop's, failed on that pin alone.
 """
 
 import argparse
@@ -151,7 +155,7 @@ def check_session(folder, mode, corner, pending):
     return dangling
 
 
-def check_setup(folder, mode, corner, dangling):
+def check_setup(folder, mode, corner, dangling, spares):
     name = f"{mode}/{corner}"
     lines = read_lines(os.path.join(folder, f"{mode}_{corner}.check_setup.rpt"), f"check_setup {name}")
     if lines is None:
@@ -179,9 +183,19 @@ def check_setup(folder, mode, corner, dangling):
                 report(False, f"check_setup {name}: {len(real)} unconstrained endpoints, such as {', '.join(real[:5])}")
             else:
                 note(f"check_setup {name}: {count} unconstrained endpoints are input ports that drive nothing")
+        elif "unclocked register" in heading and spares:
+            real = [each for each in names
+                    if not (each.endswith("/CLK") and fnmatch.fnmatchcase(each[:-4], spares))]
+            if len(names) != count:
+                report(False, f"check_setup {name}: {count} {heading}, but {len(names)} listed")
+            elif real:
+                report(False, f"check_setup {name}: {len(real)} unclocked register pins, such as {', '.join(real[:5])}")
+            else:
+                note(f"check_setup {name}: {count} unclocked register pins are clock pins of tied spare flops")
         else:
             report(False, f"check_setup {name}: {count} {heading}: {', '.join(names[:5])}")
-    if not problems and all("unconstrained endpoint" in each for each in listed):
+    spare_only = lambda heading: "unclocked register" in heading and spares
+    if not problems and all("unconstrained endpoint" in each or spare_only(each) for each in listed):
         report(True, f"check_setup {name}: no unconstrained endpoint and no other gap")
 
 
@@ -332,13 +346,14 @@ def main():
     parser.add_argument("--router-drc", help="the router's own violation report")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--design", default="txs_sampler")
+    parser.add_argument("--spares", help="instance pattern of the spare cells, whose flops are unclocked")
     args = parser.parse_args()
 
     print(f"flow gate on {args.reports}", flush=True)
     pending = read_pending(args.pending, args.design)
     for mode, corner in itertools.product(MODES, CORNERS):
         dangling = check_session(args.reports, mode, corner, pending)
-        check_setup(args.reports, mode, corner, dangling)
+        check_setup(args.reports, mode, corner, dangling, args.spares)
         check_unconstrained(args.reports, mode, corner)
     check_layout(args.reports, args.router_drc)
 
