@@ -30,6 +30,8 @@ build/own/figures_CORNER.spef. The figures are:
   that the floorplan's query finds (flow/common.tcl, unit_instances) inside
   it, and the length of its edge, in 1 um steps, that lane cells line within
   2 um outside it.
+- the spare cells by kind, and each unit's farthest cell from a free spare
+  of each kind (scripts/spare_figures.py, in a session of its own)
 
 With --placed it measures a placed database (--db) on wires estimated from
 the placement, leaves out the M7 figures, and gives each read port's longest
@@ -54,6 +56,8 @@ import shlex
 import subprocess
 import sys
 import time
+
+import spare_figures
 
 failures = []
 SLVT_LIMIT = 28.0
@@ -219,6 +223,9 @@ def main():
     row("region edge lined by lanes (um)", "%d of %d (%.0f%%)" % (shared, perimeter, 100.0 * shared / perimeter),
         "", "", None)
     row("  west / east / south / north", "%d / %d / %d / %d" % (west, east, south, north), "", "", None)
+
+    # Spare cells
+    spare_figures.measure(row, args.layout, database, args.out, stop)
 
     # M7
     if args.placed:
