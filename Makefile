@@ -198,7 +198,8 @@ flowcheck: $(BUILD)/$(CHECK_STAGE).odb
 	    --spares '$(SPARES)'
 
 check: $(BUILD)/5_route.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/5_route.def --floorplan $(BUILD)/2_1_floorplan.def
+	python3 scripts/check_floorplan.py --def $(BUILD)/5_route.def --floorplan $(BUILD)/2_1_floorplan.def \
+	    --spares '$(SPARES)'
 
 # SIGNOFF_FLAGS passes options such as --out to the partial runs. The RTL
 # check's reader takes about 16 GB and the mutant check's proof of its
@@ -243,7 +244,7 @@ OWN_BUILD = build/own
 scan-sim:
 	$(PIN) python3 scripts/scan_shift_sim.py --build $(BUILD) --out $(OWN_BUILD) --layout "$(LAYOUT)" \
 	    --simulate "$(SIMULATE)" --cell-models $(SIMULATE_CELL_MODELS) \
-	    --netlist-options="$(SIMULATE_NETLIST_OPTIONS)"
+	    --netlist-options="$(SIMULATE_NETLIST_OPTIONS)" --spares '$(SPARES)'
 
 reset-xcheck:
 	$(PIN) python3 scripts/reset_xcheck.py --build $(BUILD) --out $(OWN_BUILD) --layout "$(LAYOUT)" \

@@ -4,9 +4,9 @@
 Holds a layout DEF and the layout settings (flow/config.tcl) to the floorplan
 and scan targets: the outline and its starting utilization, the SRAM array
 and its keep-outs, row pieces and taps, pin sides, the M7 bands, the routing
-layers and, once stitched, the scan chains. It prints every check as it runs
-and exits 1 on any violation, and also when an input is missing or a section
-cannot be read.
+layers and, once stitched, the scan chains, which no spare flop (--spares)
+may join. It prints every check as it runs and exits 1 on any violation, and
+also when an input is missing or a section cannot be read.
 
 Run it on a placed or routed DEF, with the floorplan's DEF for the starting
 utilization; wires are judged once the DEF has them:
@@ -21,6 +21,7 @@ with orientation violations on both SRAMs of that row and a pin-side violation
 """
 
 import argparse
+import fnmatch
 import glob
 import math
 import os
@@ -162,6 +163,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--config", default="flow/config.tcl")
+    parser.add_argument("--spares", help="instance pattern of the spare cells, whose flops stay off the chains")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     args = parser.parse_args()
 
@@ -335,20 +337,22 @@ def main():
 
     # Scan chains
     flops = {name: c for name, c in design.components.items() if c["master"].startswith("SDFH")}
+    spares = {name for name in flops if args.spares and fnmatch.fnmatchcase(name, args.spares)}
+    flops = {name: c for name, c in flops.items() if name not in spares}
     stitched = any((name, "SI") in set(conns) for conns in design.nets.values() for name in list(flops)[:1])
     if not flops:
         report(False, "scan flops present")
     elif not stitched:
         print("note the chains are not stitched in this DEF, so they are not checked")
     else:
-        check_chains(design, masters, settings, flops)
+        check_chains(design, masters, settings, flops, spares)
 
     print("%d passed, %d failed" % (len(passes), len(failures)))
     return 1 if failures else 0
 
 
 
-def check_chains(design, masters, settings, flops):
+def check_chains(design, masters, settings, flops, spares):
     pin_net = {}
     for net, conns in design.nets.items():
         for conn in conns:
@@ -433,6 +437,8 @@ def check_chains(design, masters, settings, flops):
             "; " + problem if problem else ""))
     left = set(flops) - covered
     report(not left, "every scan flop is on a chain (%d of %d)" % (len(covered & set(flops)), len(flops)))
+    if spares:
+        report(not spares & covered, "no spare flop is on a chain (%d of %d)" % (len(spares & covered), len(spares)))
 
 
 if __name__ == "__main__":

@@ -14,7 +14,8 @@ delayed by exactly the traced length and inverted by the traced parity. The
 length and parity are also measured from the streams alone, and both must
 agree with the trace. Each traced length must also equal the one that the
 stitch step wrote into build/txs_sampler/3_place.log, and every scan flop of
-the netlist must lie on a chain.
+the netlist must lie on a chain, but for the spare flops (--spares, an
+instance pattern), which must lie on none.
 
 The netlist is build/txs_sampler/6_final.v when it exists; until then one is
 written from 5_route.odb into build/own/ with the layout command given in
@@ -36,6 +37,7 @@ trace and the simulation alike, and one scan flop lay on no chain.
 """
 
 import argparse
+import fnmatch
 import os
 import re
 import shlex
@@ -308,6 +310,7 @@ def main():
     parser.add_argument("--chains", type=int, default=32)
     parser.add_argument("--chain-limit", type=int, default=600)
     parser.add_argument("--top", default="txs_sampler")
+    parser.add_argument("--spares", help="instance pattern of the spare cells, whose flops stay off the chains")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -380,12 +383,14 @@ def main():
     # Trace the chains
     chains = trace_chains(instances, assigns, models, args.chains)
     scan_flops = {name for name, cell, _ in instances if cell.startswith("SDFH")}
+    spare_flops = {name for name in scan_flops if args.spares and fnmatch.fnmatchcase(name, args.spares)}
+    scan_flops -= spare_flops
     plain_flops = [name for name, cell, _ in instances if re.match(r"DFF", cell)]
     on_chains = set()
     for chain in chains:
         on_chains.update(chain["flops"])
-    print("trace: %d scan flops, %d on chains, %d plain flops (synchronizers)" % (
-        len(scan_flops), len(on_chains), len(plain_flops)), flush=True)
+    print("trace: %d scan flops, %d on chains, %d plain flops (synchronizers), %d spare flops" % (
+        len(scan_flops), len(on_chains), len(plain_flops), len(spare_flops)), flush=True)
     longest = max(len(chain["flops"]) for chain in chains)
 
     # Read the chain lengths that the stitch step recorded in its log
@@ -440,6 +445,9 @@ def main():
             failures.append("chain %d: %s" % (index, "; ".join(problems)))
     report(on_chains == scan_flops, "every scan flop is on a chain (%d of %d)" % (
         len(on_chains & scan_flops), len(scan_flops)))
+    if spare_flops:
+        report(not on_chains & spare_flops, "no spare flop is on a chain (%d of %d)" % (
+            len(on_chains & spare_flops), len(spare_flops)))
 
     print("scan shift simulation: %s (%d chains, %d failures)" % (
         "PASS" if not failures else "FAIL", len(chains), len(failures)), flush=True)
