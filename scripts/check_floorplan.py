@@ -17,7 +17,10 @@ utilization; wires are judged once the DEF has them:
 It was seen to fail on a placed DEF whose SRAM in the east column had been
 turned from R0 to MY and whose req_valid pin had been moved to the south edge,
 with orientation violations on both SRAMs of that row and a pin-side violation
-(build/txs_sampler/bad, 61 passed, 3 failed).
+(build/txs_sampler/bad, 61 passed, 3 failed). On the routed DEF with spares
+and --spares 'u_tag_check.*' in place of the spares' own pattern, it failed
+both chain checks: the 218 tag flops so named lay on chains, and the 67 spare
+flops on none.
 """
 
 import argparse

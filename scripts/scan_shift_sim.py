@@ -33,7 +33,11 @@ trace line that cannot be read, and when a tool fails or runs past
 --timeout. It was seen to fail on a doctored copy of 6_final.v in which the
 SI pin of one flop of chain 5 was tied to the scan flop two stages back. The
 chain then came out one flop short, 566 against the 567 recorded, in the
-trace and the simulation alike, and one scan flop lay on no chain.
+trace and the simulation alike, and one scan flop lay on no chain. Given
+--spares 'u_tag_check.*' in place of the spares' own pattern, it failed on
+the final netlist with spares: the 218 tag flops so named lay on chains, and
+only 17,465 of the other 17,532 scan flops did, the 67 spare flops now
+counted among them.
 """
 
 import argparse
