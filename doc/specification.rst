@@ -740,6 +740,7 @@ Test
 ====
 
 Every register is a scan flop except the reset and crossing synchronizers.
+The spare flops (section Spare cells) are on no chain.
 ``scan_en`` and ``test_mode`` are 0 in functional mode and 1 in shift mode, in
 which both clock ports carry the 100 MHz scan clock. ``test_mode`` takes the
 gates of the ready and valid ports from the reset pins and holds the logic out
@@ -862,3 +863,145 @@ built and routed: the wider wires moved the tree's balance, put 62 ps of skew
 against the worst path and cost 12 ps of setup slack (run record ``r04``).
 The trunk rule is therefore double spacing at minimum width. ``ring_clk`` has its own small tree
 in the south-west.
+
+Spare cells
+===========
+
+The base layers carry spare cells, so that a late fix of the logic can be
+made by a change of the metal and via layers alone. The spares stand in
+clusters. Each cluster holds one cell of each kind below and two tie-low
+cells, 16 cells in all, in two abutting rows about 4.3 um long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell (RVT)
+     - Use in a fix
+   * - NAND, NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - gating a condition, a missed term
+   * - AOI, OAI
+     - ``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1``
+     - and-or terms of control; with an inverter on the select, an
+       ``AOI22x1`` and an output inverter form a 2:1 multiplexer, which the
+       library does not have
+   * - XOR, XNOR
+     - ``XOR2x1``, ``XNOR2x1``
+     - a compare bit, a flipped polarity
+   * - inverter
+     - ``INVx1``, ``INVx2``
+     - polarity, a select's complement
+   * - buffer
+     - ``BUFx2``, ``BUFx4``
+     - a longer wire, a load split
+   * - scan flop
+     - ``SDFHx1``
+     - a missed register or pipeline stage
+   * - clock gate
+     - ``ICGx1``
+     - an enable for a new or changed register group
+   * - tie
+     - ``TIELOx1`` (two)
+     - holds the inputs of the others
+
+The gates use the drives that the flow itself places. The flow bars the
+fractional drives (``*xp*``, ``x1p*``) from the logic, so the single drives
+are the smallest. Inverters and buffers come in two drives, since a fix
+often ends on a longer wire. The scan flop and the clock gate are those
+that the design itself uses. Every spare is of the RVT flavour, the flavour
+of most of the design's flops, which keeps their leakage low. A metal-only
+fix cannot change a spare's flavour, so a fix on a tight path must allow for
+RVT delays.
+
+Names and ties
+--------------
+
+Every spare and every tie cell of the spares is named ``spare_NN_KIND``,
+where ``NN`` is the cluster's number and ``KIND`` the cell's name in lower
+case without the library suffix (``spare_07_nand2x1``, ``spare_07_tielo0``).
+The tie cells drive the nets ``spare_NN_low0`` and ``spare_NN_low1``. The
+first takes the inputs of the NAND, NOR, AOI and OAI gates, the second those
+of the XOR and XNOR gates, the inverters, buffers, flop and clock gate, so
+that no tie drives more than the flow's fanout limit of 24. Every input pin
+of a spare is on one of these nets, including the flop's ``CLK``, ``D``,
+``SI`` and ``SE`` and the clock gate's ``CLK``, ``ENA`` and ``SE``. Every
+output (``Y``, ``QN``, ``GCLK``) is left unconnected.
+
+The spares and their tie nets are fixed and marked dont_touch, so that
+placement, timing repair and the clock tree builder leave them as they are.
+Because the clock pins are tied low, the spare flops and clock gates are on
+no clock net, and the tree builder never sees them. They are on no scan
+chain: the chain stitching leaves out every instance named ``spare_*``.
+The timer reports the 67 spare flop clock pins as unclocked register pins,
+and the flow gate accepts that for those pins alone. The tied inputs are
+constant, so they add no unconstrained endpoint.
+
+To use a spare, you clear dont_touch on its tie net and on the spare, move
+its input pins from the tie net to the nets of the fix, and connect its
+output. The database refuses to reconnect a pin of a dont_touch cell or net.
+A spare counts as free while every input is still on a tie net of the spares
+and no output drives anything.
+
+Placement
+---------
+
+The clusters are spread over the standard-cell rows, so that their density
+follows the logic: the lanes and the control west of the SRAM array, the
+bank channels between the SRAMs and the strip below the array. The stage
+that places them runs after the scan swap and before global placement, and
+finds every position from the floorplan:
+
+- The row pieces are cut at every x where any piece or the window file
+  region begins or ends, and pieces of the same span in abutting rows are
+  stacked into rectangles. Pieces inside the region form rectangles of their
+  own, and rows across the region's edge hold no spares.
+- Each rectangle of width W and height H is divided into round(W / 20 um)
+  by round(H / 20 um) equal parts, at least one each way, and a cluster
+  stands at the centre of each part, on the free sites nearest to it, clear
+  of the taps.
+- The clusters inside the window file region join its placement group, so
+  that the fence holds them like its own cells.
+
+At the 20 um pitch this gives 4 by 7 clusters west of the window file
+region, 2 by 7 east of it, a column of two below the region, three inside it
+and two above it, seven in each bank channel and four in the strip south of
+the array, 67 in all.
+
+Count and reach
+---------------
+
+A cell lies no farther from the centre of its part than half the part's
+width and height together, measured as a Manhattan distance, and a cluster's
+cells stand within 3.8 um of its centre, where a tap pushes a row aside. The
+largest parts are those east of the window file region, 21.5 by 20.1 um, so
+no cell lies farther than 20.8 + 3.8 = 24.6 um from a spare of each kind,
+inside the 25 um of the rule below. 25 um of signal wire is 4.3 fF at the
+platform's wire estimate (0.173 fF/um), about the input load of five
+``NAND2x1`` gates (0.92 fF each at SS), which a single-drive spare can take.
+The count grows with the inverse square of the pitch: 15 um would need about
+120 clusters, and 30 um would allow up to about 34 um.
+
+The rule is: every cell of every unit lies within 25 um (Manhattan, between
+cell centres) of a free spare of each kind. The units are those of the
+layout picture, found by instance name, and the cells that match no unit
+count as other logic. ``make layout-figures`` reports the spares by kind and,
+for each unit, its farthest cell from a free spare of each kind, and fails
+where the rule is broken. ``spare_reach`` in ``flow/config.tcl`` holds the
+25 um.
+
+.. list-table:: Cost (run record ``r10``)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - clusters, cells
+     - 67 clusters, 938 spares and 134 tie cells, 1,072 cells
+   * - share of the 72,918 synthesized cells
+     - 1.29% spares, 1.47% with the ties
+   * - area
+     - 136.8 um2, 1.0% of the standard-cell area, 0.43% of the core
+   * - utilization after routing
+     - 70.74%, against 69.95% without spares
+   * - farthest cell from a free spare of any kind
+     - 22.2 um, in the other logic; 19.7 to 21.2 um in the named units
