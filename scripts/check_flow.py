@@ -194,8 +194,8 @@ def check_setup(folder, mode, corner, dangling, spares):
                 note(f"check_setup {name}: {count} unclocked register pins are clock pins of tied spare flops")
         else:
             report(False, f"check_setup {name}: {count} {heading}: {', '.join(names[:5])}")
-    spare_only = lambda heading: "unclocked register" in heading and spares
-    if not problems and all("unconstrained endpoint" in each or spare_only(each) for each in listed):
+    if not problems and all("unconstrained endpoint" in each or ("unclocked register" in each and spares)
+                            for each in listed):
         report(True, f"check_setup {name}: no unconstrained endpoint and no other gap")
 
 
