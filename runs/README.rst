@@ -89,3 +89,11 @@ modes and every corner; the layout figures are the sign-off's where it ran.
      - 0
      - 0 (router), 0 (deck)
      - 13,721
+   * - ``r10`` spare cells, 67 clusters in the base layers
+     - final, GDS, partial sign-off (structure, size, timing), own checks
+     - +19.6
+     - 0
+     - +2.5
+     - 0
+     - 0 (router)
+     - 14,098
