@@ -123,6 +123,9 @@ unconstrained endpoint, and the timed endpoints are as many as in release
 the FF corner into the address pin of luma bank 2, a path that the SRAM's
 typical-only view makes an estimate; release 1.0 had +5.1 ps there.
 
+The early sign-off on the placed DEF (``make early``) passed placement,
+constrained, exceptions and sdc.
+
 The equivalence proof (``make equiv``) of the final netlist, with the spares
 in it, against the RTL: ``verdict EQUIVALENT, exit 0, 1492 of 1492 compare
 points``. The scan shift simulation passed on all 32 chains and found the 67
