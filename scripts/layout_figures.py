@@ -38,6 +38,8 @@ build/own/figures_CORNER.spef. The figures are:
   query (nets into the file), one that starts inside and ends outside it
   (repeaters on the read nets), or one inside the file's own logic. Added
   cells that are not buffers are logic rebuilt by repair.
+- the spare cells by kind, and each unit's farthest cell from a free spare
+  of each kind (scripts/spare_figures.py, in a session of its own)
 
 With --placed it measures a placed database (--db) on wires estimated from
 the placement, leaves out the M7 figures, and gives each read port's longest
@@ -64,6 +66,8 @@ import shlex
 import subprocess
 import sys
 import time
+
+import spare_figures
 
 failures = []
 SLVT_LIMIT = 28.0
@@ -235,6 +239,9 @@ def main():
         "", "", None)
     row("  west / east / south / north", "%d / %d / %d / %d" % (west, east, south, north), "", "", None)
     add_window_classes(row, slow, unit)
+
+    # Spare cells
+    spare_figures.measure(row, args.layout, database, args.out, stop)
 
     # M7
     if args.placed:
