@@ -27,10 +27,11 @@ UNITS = [
 # file's read ports feed, and the bank crossbar, which writes the file
 TAP_SELECTS = ("lane tap selects", 0xF4D03F)
 CROSSBAR = ("bank crossbar", 0x6B1E2E)
-# Cells that the flow adds, by their names
+# Cells that the flow adds, by their names, spares among them
 FLOW_CELLS = [
     ("clock tree buffers", r"clkbuf_", 0x111111),
     ("repair buffers", r"(hold|rebuffer|load_slew|fanout|port_buffer_)\d+$", 0xBDBDBD),
+    ("spare cells", r"spare_", 0xE0218A),
 ]
 # The reset synchronizers belong to no unit and are drawn as other logic
 UNASSIGNED = r"u_(core|ring|port)_reset_sync\."
