@@ -282,3 +282,100 @@ equiv: $(BUILD)/5_route.odb
 	    --work $(BUILD)/equiv --threads $(THREADS)
 
 # ---- Equivalence: end ----
+
+# ---- Spare-cell change: begin ----
+
+# A late change made as a metal-only fix on the spares of the final layout.
+# The patch in eco/ is applied to a copy of the sources in the change's own
+# build folder, whose RTL is synthesized by the same script and options. The
+# patch onto the spares is derived from that netlist and the released final
+# netlist, and laid into a copy of the released database, which make builds
+# as before.
+ECO_CHANGE = miss_all
+ECO_BUILD = build/$(DESIGN)_eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_BOUND = --max-gates 16 --max-flops 4
+ECO_LIBERTY = $(foreach vt,LVT SLVT RVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
+    OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib, \
+    $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group))) $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
+ECO_BENCH_TESTS = $(subst +test=,,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')) \
+    $(ECO_CHANGE)
+
+.PHONY: spare-eco spare-eco-src spare-eco-bench spare-eco-synth spare-eco-patch spare-eco-layout
+
+spare-eco: $(ECO_BUILD)/6_final.gds
+spare-eco-src: $(ECO_SRC)/tests/cases/$(ECO_CHANGE)/exp.hex
+spare-eco-synth: $(ECO_BUILD)/1_synth.v
+spare-eco-patch: $(ECO_BUILD)/patch.tcl
+spare-eco-layout: $(ECO_BUILD)/6_final.odb
+
+# Copy the sources, apply the patch, and generate the cases with the changed
+# model, since the change gives bit 7 of configuration byte 82 a meaning
+$(ECO_BUILD)/src.stamp: FORCE
+	@mkdir -p $(ECO_BUILD)
+	$(call stamp,$@,$(sort $(wildcard rtl/* model/*.py tb/*.sv tb/*.f tb/models/* constraints/*)) tools/synth.tcl \
+	    design.json eco/$(ECO_CHANGE).patch)
+
+$(ECO_SRC)/rtl/files.f: $(ECO_BUILD)/src.stamp
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r rtl model tb constraints tools design.json $(ECO_SRC)/
+	patch -p1 -d $(ECO_SRC) < eco/$(ECO_CHANGE).patch
+	python3 -c 'import json, sys; source = sys.argv[2]; design = json.load(open(sys.argv[1])); \
+	    design["files"] = [source + path for path in design["files"]]; \
+	    design["bench"]["files"] = [source + path for path in design["bench"]["files"]]; \
+	    design["bench"]["data"] = [source + path for path in design["bench"]["data"]]; \
+	    design["bench"]["plusargs"].append("+test=$(ECO_CHANGE)"); \
+	    design["model"] = source + design["model"]; \
+	    json.dump(design, open(sys.argv[1], "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC)/
+	touch $@
+
+$(ECO_SRC)/tests/cases/$(ECO_CHANGE)/exp.hex: $(ECO_SRC)/rtl/files.f
+	cd $(ECO_SRC) && python3 model/gen_cases.py 2>&1 | tee ../gen_cases.log
+	cd $(ECO_SRC) && python3 model/test_model.py > ../test_model.log 2>&1 || { tail -20 ../test_model.log; exit 1; }
+	@tail -1 $(ECO_BUILD)/test_model.log
+
+# The change's case fails on the released RTL and passes on the changed one;
+# the changed RTL passes every other run of the bench as well
+spare-eco-bench: $(ECO_SRC)/tests/cases/$(ECO_CHANGE)/exp.hex
+	@mkdir -p $(ECO_BUILD)/bench
+	@{ sed 's|^|$(CURDIR)/|' rtl/files.f; grep -v '^-f' $(ECO_SRC)/tb/files.f; } > $(ECO_BUILD)/bench/released.f
+	@log=$(CURDIR)/$(ECO_BUILD)/bench/released_$(ECO_CHANGE).log; \
+	(cd $(ECO_SRC) && $(SIMULATE) -f $(CURDIR)/$(ECO_BUILD)/bench/released.f --top txs_sampler_tb \
+	    +test=$(ECO_CHANGE) > $$log 2>&1); status=$$?; \
+	if [ $$status -ne 0 ] && [ "$$(tail -1 $$log)" != "BENCH PASS" ]; then \
+	    grep -m 3 ERROR $$log; echo "bench released RTL $(ECO_CHANGE): FAIL, as it must (exit $$status, see $$log)"; \
+	else echo "bench released RTL $(ECO_CHANGE): the case does not tell the designs apart (exit $$status)"; exit 1; fi
+	@for test in $(ECO_BENCH_TESTS); do \
+	    log=$(CURDIR)/$(ECO_BUILD)/bench/changed_$$test.log; \
+	    (cd $(ECO_SRC) && $(SIMULATE) -f tb/files.f --top txs_sampler_tb +test=$$test > $$log 2>&1); status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "bench changed RTL $$test: PASS"; \
+	    else tail -5 $$log; echo "bench changed RTL $$test: FAIL (exit $$status, see $$log)"; exit 1; fi; \
+	done
+
+# Synthesize the changed RTL
+$(ECO_BUILD)/1_synth.v: $(ECO_SRC)/rtl/files.f
+	cd $(ECO_SRC) && $(SYNTHESIS) top=$(DESIGN) lanes=$(LANES) file_list=rtl/files.f sdc=$(FUNC_SDC) \
+	    out_dir=$(CURDIR)/$(ECO_BUILD) 2>&1 | tee $(CURDIR)/$(ECO_BUILD)/1_synth.log
+
+# Derive the patch onto the spares from the released final netlist
+$(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/1_synth.v $(BUILD)/6_final.odb scripts/eco_patch.py
+	$(PIN) python3 scripts/eco_patch.py --released $(BUILD)/6_final.v --changed $(ECO_BUILD)/1_synth.v \
+	    $(addprefix --liberty ,$(ECO_LIBERTY)) --hold scan_en=0 --hold test_mode=0 --ignore-port 'scan_out*' \
+	    --spare-prefix '$(SPARES:*=)' $(ECO_BOUND) --work $(ECO_BUILD)/patch --out $@ 2>&1 | tee $(ECO_BUILD)/patch.log
+
+# Lay the patch into the released database and route the touched nets. The
+# stage reports run on the changed layout and keep its SPEF of each corner.
+$(ECO_BUILD)/6_final.odb: private BUILD = $(ECO_BUILD)
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/patch.tcl $(BUILD)/6_final.odb flow/8_spare_eco.tcl flow/report.tcl $(FLOW_COMMON)
+	RELEASED_DIR=build/$(DESIGN) ECO_PATCH=$(ECO_BUILD)/patch.tcl $(LAYOUT) flow/8_spare_eco.tcl 2>&1 \
+	    | tee $(ECO_BUILD)/8_spare_eco.log
+	$(call stage_reports,6_final,spef)
+	python3 scripts/check_flow.py --reports $(ECO_BUILD)/reports/6_final --router-drc $(ECO_BUILD)/6_final_drc.rpt \
+	    --spares '$(SPARES)'
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/merge_gds.py
+	$(PIN) $(PYTHON_EXE) flow/merge_gds.py --def $(ECO_BUILD)/6_final.def --top $(DESIGN) \
+	    --tech $(PLATFORM)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	    --allow-empty 'fakeram_256x64' --out $@ 2>&1 | tee $(ECO_BUILD)/6_final_gds.log
+
+# ---- Spare-cell change: end ----
