@@ -23,6 +23,18 @@ proc net_pins {} {
     return $pins
 }
 set pins_before [net_pins]
+
+# Record each wire's length and shape count, to find the nets that the router
+# changes beyond those touched
+proc wire_marks {} {
+    set marks [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { dict set marks [$net getName] "[$wire getLength] [$wire count]" }
+    }
+    return $marks
+}
+set wires_before [wire_marks]
 set placements_before [lmap inst [$block getInsts] { list [$inst getName] [$inst getLocation] [$inst getOrient] }]
 
 # Find the spare ties and the spares whose inputs all still sit on them
@@ -309,6 +321,16 @@ set faults [check_wiring]
 if {$faults} { error "spare_eco: $faults wiring faults after routing" }
 drt::check_drc -output_file $build_dir/6_final_check_drc.rpt
 
+# Name the nets that the router changed although their pins did not
+set wires_after [wire_marks]
+set others {}
+dict for {name mark} $wires_before {
+    if {$name ni $touched && (![dict exists $wires_after $name] || [dict get $wires_after $name] ne $mark)} {
+        lappend others $name
+    }
+}
+puts "spare_eco: the router changed [llength $others] other nets: [join $others { }]"
+
 # Write the database, the DEF and the netlists of the changed layout
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
@@ -331,5 +353,6 @@ dict for {name inst} $chosen {
 }
 close $handle
 set handle [open $build_dir/spare_eco_nets.txt w]
-foreach name $touched { puts $handle $name }
+foreach name $touched { puts $handle "$name touched" }
+foreach name $others { puts $handle "$name rerouted" }
 close $handle
