@@ -378,4 +378,10 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/merge_gds.py
 	    --tech $(PLATFORM)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
 	    --allow-empty 'fakeram_256x64' --out $@ 2>&1 | tee $(ECO_BUILD)/6_final_gds.log
 
+# Sign-off of the changed layout: the whole run, or the groups that
+# SIGNOFF_FLAGS names (--only ... --out ...)
+.PHONY: spare-eco-signoff
+spare-eco-signoff: $(ECO_BUILD)/6_final.gds $(ECO_SRC)/tests/cases/$(ECO_CHANGE)/exp.hex
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
 # ---- Spare-cell change: end ----
