@@ -149,8 +149,14 @@ out folder. The whole run is ``make spare-eco-signoff`` and was not made.
      - PASS, 6 of 6 items: base layers, pins, pin order, outline and clock
        tree unchanged, ``spare_*`` excepted (2 clock tree changes); cells
        added, removed, resized and moved 0; nets rerouted 25
-   * - equiv, slack, clocks, electrical, parasitics, corners, routing,
-       antenna, placement, grid, drc, lvs, structure, crossings, rtl
+   * - equiv
+     - PASS, 6 of 6 items: 190 of 190 outputs, 17,711 of 17,711 next states,
+       17,699 clocks and edges, 17,699 resets and 900 macro inputs proved
+       equal to the changed RTL's netlist, with scan_en at 0
+   * - slack, electrical, parasitics, corners
+     - PASS (42, 13, 3 and 11 items); paths through the SRAMs are estimates
+   * - clocks, routing, antenna, placement, grid, drc, lvs, structure,
+       crossings, rtl
      - to be filled in from the runs
 
 What it shows and what it does not
