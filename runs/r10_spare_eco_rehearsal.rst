@@ -153,9 +153,10 @@ out folder. The whole run is ``make spare-eco-signoff`` and was not made.
      - PASS, 6 of 6 items: 190 of 190 outputs, 17,711 of 17,711 next states,
        17,699 clocks and edges, 17,699 resets and 900 macro inputs proved
        equal to the changed RTL's netlist, with scan_en at 0
-   * - slack, electrical, parasitics, corners
-     - PASS (42, 13, 3 and 11 items); paths through the SRAMs are estimates
-   * - clocks, routing, antenna, placement, grid, drc, lvs, structure,
+   * - slack, clocks, electrical, parasitics, corners
+     - PASS; setup slack +19.8 ps, hold +2.5 ps over both modes and
+       corners; paths through the SRAMs are estimates
+   * - routing, antenna, placement, grid, drc, lvs, structure,
        crossings, rtl
      - to be filled in from the runs
 
