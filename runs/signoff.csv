@@ -4,16 +4,16 @@ txs_sampler,bench_peak_pct_of_peak,100
 txs_sampler,bench_uncontended_latency_cycles,16
 txs_sampler,bench_workload_end_ns,1469
 txs_sampler,bench_workload_start_ns,1157
-txs_sampler,cell_area_um2,13838.7
+txs_sampler,cell_area_um2,13971.5
 txs_sampler,core_area_um2,31843.2
 txs_sampler,die_area_um2,32640.7
 txs_sampler,excepted_endpoints,5354
 txs_sampler,exceptions,20
-txs_sampler,hold_slack_ns,0.004708
+txs_sampler,hold_slack_ns,0.002538
 txs_sampler,max_delays_ns,14.7407
 txs_sampler,period_ns,0.7407
-txs_sampler,power_mw,58.5706
-txs_sampler,setup_slack_ns,0.013836
-txs_sampler,synth_cells,73357
+txs_sampler,power_mw,58.9897
+txs_sampler,setup_slack_ns,0.01963
+txs_sampler,synth_cells,72906
 txs_sampler,timed_endpoints,73209
-txs_sampler,wire_length_um,608008
+txs_sampler,wire_length_um,619975

@@ -1,5 +1,5 @@
 ===========================================
-r10: spare-cell change rehearsal (draft)
+r11: spare-cell change rehearsal
 ===========================================
 
 The miss-all change (``eco/README.rst``) was made as a metal-only change on
