@@ -352,7 +352,7 @@ $(ECO_SRC)/rtl/files.f: $(ECO_BUILD)/src.stamp
 	    design["files"] = [source + path for path in design["files"]]; \
 	    design["bench"]["files"] = [source + path for path in design["bench"]["files"]]; \
 	    design["bench"]["data"] = [source + path for path in design["bench"]["data"]]; \
-	    design["bench"]["plusargs"].append("+test=$(ECO_CHANGE)"); \
+	    design["bench"]["plusargs"] = [entry + " +cases=" + source + "tests/cases" for entry in design["bench"]["plusargs"]]; \
 	    design["model"] = source + design["model"]; \
 	    json.dump(design, open(sys.argv[1], "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC)/
 	touch $@

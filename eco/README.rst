@@ -83,7 +83,12 @@ Building
 Everything lands in ``build/txs_sampler_eco``. The case is generated there
 rather than kept in ``tests/cases``, because it belongs to the changed
 design only, and because the change gives bit 7 a meaning, so that every
-other case is generated again with the bit clear.
+other case is generated again with the bit clear. The changed testbench
+takes the folder of its cases from ``+cases=DIR`` (default ``tests/cases``),
+so that the sign-off, which runs the bench from the repository's root,
+reads the changed cases. Its configuration gives the ``miss_all`` run as an
+extra bench, since the design description holds the twelve runs that a
+bench may have.
 
 The patch
 =========

@@ -235,7 +235,20 @@ diff -ruN a/rtl/txs_sampler.sv b/rtl/txs_sampler.sv
 diff -ruN a/tb/txs_sampler_tb.sv b/tb/txs_sampler_tb.sv
 --- a/tb/txs_sampler_tb.sv
 +++ b/tb/txs_sampler_tb.sv
-@@ -1147,7 +1147,7 @@
+@@ -876,8 +876,10 @@
+ 
+   // Vector loading
+   function automatic string case_root();
+-    if (LANES == 8) return "tests/cases/";
+-    return $sformatf("tests/cases/lanes%0d/", LANES);
++    string root;
++    if (!$value$plusargs("cases=%s", root)) root = "tests/cases";
++    if (LANES == 8) return {root, "/"};
++    return $sformatf("%s/lanes%0d/", root, LANES);
+   endfunction
+ 
+   task automatic load_vectors();
+@@ -1147,7 +1149,7 @@
        fill_bank_history[i] = 4'd0;
      end
      uses_alt = (test_name == "commit" || test_name == "reset_core" || test_name == "reset_ring" ||
@@ -244,7 +257,7 @@ diff -ruN a/tb/txs_sampler_tb.sv b/tb/txs_sampler_tb.sv
      ready_percent = 100;
      case (test_name)
        "backpressure": bursty_ready = 1'b1;
-@@ -1165,7 +1165,7 @@
+@@ -1165,7 +1167,7 @@
      start_up();
  
      case (test_name)
