@@ -342,7 +342,7 @@ spare-eco-layout: $(ECO_BUILD)/6_final.odb
 $(ECO_BUILD)/src.stamp: FORCE
 	@mkdir -p $(ECO_BUILD)
 	$(call stamp,$@,$(sort $(wildcard rtl/* model/*.py tb/*.sv tb/*.f tb/models/* constraints/*)) tools/synth.tcl \
-	    design.json eco/$(ECO_CHANGE).patch)
+	    design.json eco/$(ECO_CHANGE).patch Makefile)
 
 $(ECO_SRC)/rtl/files.f: $(ECO_BUILD)/src.stamp
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
@@ -352,7 +352,8 @@ $(ECO_SRC)/rtl/files.f: $(ECO_BUILD)/src.stamp
 	    design["files"] = [source + path for path in design["files"]]; \
 	    design["bench"]["files"] = [source + path for path in design["bench"]["files"]]; \
 	    design["bench"]["data"] = [source + path for path in design["bench"]["data"]]; \
-	    design["bench"]["plusargs"] = [entry + " +cases=" + source + "tests/cases" for entry in design["bench"]["plusargs"]]; \
+	    runs = [entry.replace("+test=commit", "+test=$(ECO_CHANGE)") for entry in design["bench"]["plusargs"]]; \
+	    design["bench"]["plusargs"] = [entry + " +cases=" + source + "tests/cases" for entry in runs]; \
 	    design["model"] = source + design["model"]; \
 	    json.dump(design, open(sys.argv[1], "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC)/
 	touch $@

@@ -86,9 +86,11 @@ design only, and because the change gives bit 7 a meaning, so that every
 other case is generated again with the bit clear. The changed testbench
 takes the folder of its cases from ``+cases=DIR`` (default ``tests/cases``),
 so that the sign-off, which runs the bench from the repository's root,
-reads the changed cases. Its configuration gives the ``miss_all`` run as an
-extra bench, since the design description holds the twelve runs that a
-bench may have.
+reads the changed cases. A bench may have twelve runs, so in the change's
+design description the ``miss_all`` run takes the place of the ``commit``
+run, whose sequence it repeats with a miss-all set. The ``commit`` run
+stays in the change's sign-off as an extra bench, which counts for coverage
+and mutants, and ``make spare-eco-bench`` runs all thirteen.
 
 The patch
 =========

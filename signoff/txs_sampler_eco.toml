@@ -83,12 +83,13 @@ what = "unread_input"
 names = ["req_data[4*]", "req_data[5*]", "req_data[6*]"]
 reason = "bits 63:40 of a request are reserved and ignored, as the specification states"
 
-# The change's own run. The bench reads the cases that the changed generator
-# writes, and the design description gives its twelve runs the same folder.
+# A bench has twelve runs at most, so the change's run takes the place of the
+# commit run among them, and the commit run counts here for coverage and
+# mutants. Both read the cases that the changed generator writes.
 [[extra_bench]]
 top = "txs_sampler_tb"
 files = ["$layout/src/tb/txs_port_checker.sv", "$layout/src/tb/txs_ring_checker.sv", "$layout/src/tb/txs_sampler_tb.sv"]
-plusargs = ["+test=miss_all +cases=$layout/src/tests/cases"]
+plusargs = ["+test=commit +cases=$layout/src/tests/cases"]
 
 [power]
-workload = "test=workload +cases=$layout/src/tests/cases"
+workload = "test=workload,cases=cases"
