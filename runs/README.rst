@@ -99,11 +99,11 @@ modes and every corner; the layout figures are the sign-off's where it ran.
      - 14,098
    * - ``r11`` metal-only change on the spares (miss-all bit), rehearsal
      - changed layout, GDS, its own sign-off
-     - ECO_SETUP
+     - +19.8
      - 0
-     - ECO_HOLD
+     - +2.5
      - 0
-     - 0 (router), ECO_DRC (deck)
+     - 0 (router), 0 (deck)
      - 13,972 (no cell added)
    * - ``r12`` release 1.1, ``make signoff`` in a clean clone
      - final, GDS, views, sign-off, own checks, release run

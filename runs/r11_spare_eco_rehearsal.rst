@@ -137,8 +137,40 @@ tried.
 Sign-off
 ========
 
-``signoff/txs_sampler_eco.toml`` ran with ``--only`` groups, each in its own
-out folder. The whole run is ``make spare-eco-signoff`` and was not made.
+``make spare-eco-signoff SIGNOFF_FLAGS=--record`` ran the whole of
+``signoff/txs_sampler_eco.toml`` on six cores, in 27 minutes, on the
+working build of commit ``1f6a95e`` (the release 1.1 layout, which is
+byte-identical to that of run ``r12``, and the changed layout made from it),
+and wrote the configuration's figures into ``runs/signoff.csv``.
+Its bench runs the ``miss_all`` run in place of the ``commit`` run, which
+stays as an extra bench for coverage and mutants, since a bench may have
+twelve runs; ``make spare-eco-bench`` runs all thirteen on the changed RTL.
+Two earlier whole runs failed and were fixed at their cause: the first read
+the released cases, whose random bit 7 now parks a set, because the
+sign-off runs the bench from the repository's root (the changed testbench
+now takes ``+cases=DIR``); the second counted thirteen bench runs and named
+the workload run in a form that the power check does not take.
+
+::
+
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  rtl          7 of 7 items passed
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS txs_sampler_eco: 29 passed; not applicable: antenna,
+                 rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -146,19 +178,23 @@ out folder. The whole run is ``make spare-eco-signoff`` and was not made.
    * - Check
      - Result
    * - frozen
-     - PASS, 6 of 6 items: base layers, pins, pin order, outline and clock
-       tree unchanged, ``spare_*`` excepted (2 clock tree changes); cells
-       added, removed, resized and moved 0; nets rerouted 25
+     - base layers, pins, pin order, outline and clock tree unchanged,
+       ``spare_*`` excepted; cells added, removed, resized and moved 0;
+       nets rerouted 25
    * - equiv
-     - PASS, 6 of 6 items: 190 of 190 outputs, 17,711 of 17,711 next states,
-       17,699 clocks and edges, 17,699 resets and 900 macro inputs proved
-       equal to the changed RTL's netlist, with scan_en at 0
-   * - slack, clocks, electrical, parasitics, corners
-     - PASS; setup slack +19.8 ps, hold +2.5 ps over both modes and
-       corners; paths through the SRAMs are estimates
-   * - routing, antenna, placement, grid, drc, lvs, structure,
-       crossings, rtl
-     - to be filled in from the runs
+     - proved equal to the changed RTL's netlist, with scan_en at 0
+   * - timing
+     - setup +19.8 ps, hold +2.5 ps over both modes and three corners,
+       against +19.6 and +2.5 ps released
+   * - power, IR drop
+     - 59.0 mW on the workload (estimate), 0.48% VDD, 0.57% VSS
+   * - DRC, LVS
+     - no marker beyond the stock rules in the 69 of 345 windows drawn;
+       the GDS traced to the netlist
+   * - RTL check
+     - 1,536 of 54,199 compare points on 20,000 random cycles
+   * - synthesized cells of the changed RTL
+     - 73,444 in the size check (the released 72,906)
 
 What it shows and what it does not
 ==================================
@@ -172,4 +208,5 @@ netlist found by signature, so a change that synthesis restructures deeply
 can reach far back and outgrow the bound of 16 gates. The new flops stay out
 of the scan chains, so their faults are not tested. The router moved two
 nets beyond the touched ones, one of them a clock trunk net. The views were
-not rebuilt for the changed layout.
+not rebuilt for the changed layout, and the change's configuration
+names none under ``[[rebuilt]]``.
