@@ -107,7 +107,16 @@ router ran incrementally with no violation left. It also changed two nets
 whose pins did not change, ``_050127_`` and the clock trunk net
 ``clknet_2_0__f_core_clk``; the sign-off's frozen check counts 25 nets
 rerouted. Holding the other wires (``signoff help closing``, ECOs) was not
-tried.
+tried. The stage's log names the nets:
+
+::
+
+    spare_eco: 23 nets to route again: _017677_ _022118_ spare_15_low1
+      spare_16_low0 spare_17_low0 spare_19_low0 spare_22_low0 spare_22_low1
+      spare_28_low0 net4792 net4966 clknet_leaf_2__018488_
+      clknet_leaf_25__018487_ net10423 net18170 eco_net_10 eco_flop_0_q
+      eco_flop_1_q eco_net_13 eco_net_9 eco_net_14 eco_net_11 eco_net_12
+    spare_eco: the router changed 2 other nets: _050127_ clknet_2_0__f_core_clk
 
 .. list-table:: Stage reports, final parasitics
    :header-rows: 1
