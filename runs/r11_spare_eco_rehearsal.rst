@@ -150,8 +150,17 @@ Sign-off
 ``signoff/txs_sampler_eco.toml`` on six cores, in 27 minutes, on the
 working build of commit ``1f6a95e`` (the release 1.1 layout, which is
 byte-identical to that of run ``r12``, and the changed layout made from it),
-and wrote the configuration's figures into ``runs/signoff.csv``.
-Its bench runs the ``miss_all`` run in place of the ``commit`` run, which
+wrote the configuration's figures into ``runs/signoff.csv`` and ended in
+SIGNOFF PASS (29 passed, record written and not compared). A run
+without ``--record`` that followed passed the record check (20 of 20) and
+every other check but the RTL check, whose reader was killed for memory
+(``yosys exited with -9``) with no other job on the machine. The run after
+it, ``make spare-eco-signoff SIGNOFF_JOBS=4`` with the mutant check's
+survivor proof given the higher out-of-memory score, ended in SIGNOFF PASS
+with all 30 checks passed, record included, in 34 minutes. The lines below
+are that run's.
+
+The change's bench runs the ``miss_all`` run in place of the ``commit`` run, which
 stays as an extra bench for coverage and mutants, since a bench may have
 twelve runs; ``make spare-eco-bench`` runs all thirteen on the changed RTL.
 Two earlier whole runs failed and were fixed at their cause: the first read
@@ -177,9 +186,9 @@ the workload run in a form that the power check does not take.
     PASS  mutants      2 of 2 items passed
     PASS  drc          3 of 3 items passed
     PASS  rtl          7 of 7 items passed
-    N/A   record       18 figures were written to runs/signoff.csv, not compared
-    SIGNOFF PASS txs_sampler_eco: 29 passed; not applicable: antenna,
-                 rebuilt, levels, faults, record
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS txs_sampler_eco: 30 passed; not applicable: antenna,
+                 rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
