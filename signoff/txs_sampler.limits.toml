@@ -90,3 +90,15 @@ min = 100
 figure = "die_area_um2"
 min = 32640
 max = 32641
+
+# Power and area recovery after release 1.1 (58.99 mW and 13,971.5 um2 in
+# its sign-off): the workload's power at the typical corner, the SRAMs'
+# charge included, at least 2 mW lower, about a tenth of the standard cells'
+# share; and the standard-cell area at least 3% smaller
+[[goal]]
+figure = "power_mw"
+max = 57.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 13550
