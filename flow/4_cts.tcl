@@ -5,11 +5,259 @@ source flow/common.tcl
 
 read_stage 3_place {slow fast}
 set_max_fanout $max_fanout [current_design]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Size up the clock gates, the spares left out
+set gate_master [$db findMaster $clock_gate_master]
+set resized 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match $spare_prefix* [$inst getName]]} continue
+    $inst swapMaster $gate_master
+    incr resized
+}
+detailed_placement
+puts "cts: $resized clock gates resized to $clock_gate_master"
+
+# Find the cell that drives a net, or NULL
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+# Find the clock gate of the registers that drive an SRAM's address, through
+# any buffers and inverters between them
+proc input_gate {sram} {
+    set inst [net_driver [[$sram findITerm {addr_in[0]}] getNet]]
+    while {$inst ne "NULL" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set inst [net_driver [[$inst findITerm A] getNet]]
+    }
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} { error "cts: no address register in front of [$sram getName]" }
+    set gate [net_driver [[$inst findITerm CLK] getNet]]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "cts: the address registers of [$sram getName] hang under no clock gate"
+    }
+    return $gate
+}
+
+# Take each SRAM's clock gate off the tree while it is built. The SRAM wants
+# 50 ps of hold on every input, so hung back on the net of its channel's input
+# gate it leads the input registers by their leaf buffer, and the address and
+# write data need no hold buffers.
+set sram_gates {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set gate [net_driver [[$inst findITerm clk] getNet]]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "cts: the clock of [$inst getName] comes from no clock gate"
+    }
+    lappend sram_gates [list $gate [input_gate $inst]]
+    [$gate findITerm CLK] disconnect
+}
+puts "cts: [llength $sram_gates] SRAM clock gates taken off the tree"
 
 # Build the trees, with clock wires priced as routed on M5
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable
+
+# Hang the SRAM clock gates on the nets of their channels' input gates
+foreach pair $sram_gates {
+    lassign $pair gate input
+    [$gate findITerm CLK] connect [[$input findITerm CLK] getNet]
+}
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ---- Scan chains by clock leaf: begin ----
+
+# Follow a net through buffers and inverters to the scan inputs and ports
+# that it reaches on the chain
+proc chain_loads {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach bterm [$current getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found $bterm }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found $iterm
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Trace the chains that placement stitched, from scan_in to scan_out. A
+# chain starts on the net behind the scan input's port buffer, if it has one,
+# and ends on the input of the cell that drives the scan output.
+proc chain_head {bterm} {
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match port_buffer_* [$inst getName]]} { return [[$inst findITerm Y] getNet] }
+    }
+    return $net
+}
+proc chain_tail {bterm} {
+    set driver [net_driver [$bterm getNet]]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        error "cts: [$bterm getName] is not driven by a buffer"
+    }
+    return [$driver findITerm A]
+}
+set chain_count [expr {$scan_chains_core + $scan_chains_ring}]
+set heads {}
+set tails {}
+set chains {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    set head [chain_head [$block findBTerm "scan_in\[$index\]"]]
+    set tail [chain_tail [$block findBTerm "scan_out\[$index\]"]]
+    set flops {}
+    set net $head
+    while 1 {
+        set loads [chain_loads $net]
+        if {[llength $loads] != 1} { error "cts: chain $index has [llength $loads] next stages after [$net getName]" }
+        set load [lindex $loads 0]
+        if {[$load getTypeName] eq "dbBTerm"} break
+        set flop [$load getInst]
+        lappend flops $flop
+        set net [[$flop findITerm QN] getNet]
+        if {[llength $flops] > $scan_chain_limit} { error "cts: chain $index does not end" }
+    }
+    lappend heads $head
+    lappend tails $tail
+    lappend chains $flops
+}
+
+# Group each domain's flops by the leaf net on their clock pins, and walk the
+# groups in vertical stripes, up and down in turn. Within a group the clock
+# skew is a few ps, so a shift path needs no hold buffer; only the step from
+# one group to the next may.
+proc order_by_leaf {flops count} {
+    set groups [dict create]
+    foreach flop $flops {
+        dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set located {}
+    dict for {leaf members} $groups {
+        set x 0.0
+        set y 0.0
+        foreach flop $members {
+            lassign [$flop getLocation] fx fy
+            set x [expr {$x + $fx}]
+            set y [expr {$y + $fy}]
+        }
+        set size [llength $members]
+        lappend located [list [expr {$x / $size}] [expr {$y / $size}] $members]
+    }
+    set located [lsort -real -index 0 $located]
+    set target [expr {int(ceil([llength $flops] / double($count)))}]
+    set stripes {}
+    set stripe {}
+    set filled 0
+    foreach group $located {
+        lappend stripe $group
+        incr filled [llength [lindex $group 2]]
+        if {$filled >= $target * ([llength $stripes] + 1) && [llength $stripes] < $count - 1} {
+            lappend stripes $stripe
+            set stripe {}
+        }
+    }
+    lappend stripes $stripe
+    set ordered {}
+    foreach stripe $stripes {
+        set stripe [lsort -real -index 1 $stripe]
+        if {[llength $ordered] % 2} { set stripe [lreverse $stripe] }
+        set walk {}
+        foreach group $stripe {
+            set members {}
+            foreach flop [lindex $group 2] {
+                lassign [$flop getLocation] fx fy
+                lappend members [list $fy $fx $flop]
+            }
+            foreach member [lsort -integer -index 0 $members] { lappend walk [lindex $member 2] }
+        }
+        lappend ordered $walk
+    }
+    # Even out the chain lengths across the stripe boundaries
+    set all [concat {*}$ordered]
+    set size [expr {int(ceil([llength $all] / double($count)))}]
+    set chains {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        lappend chains [lrange $all [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
+    }
+    return $chains
+}
+set core_flops [concat {*}[lrange $chains 0 [expr {$scan_chains_core - 1}]]]
+set ring_flops [concat {*}[lrange $chains $scan_chains_core end]]
+set new_chains [concat [order_by_leaf $core_flops $scan_chains_core] [order_by_leaf $ring_flops $scan_chains_ring]]
+
+# Cut every scan input off its net, then remove the buffers and inverters
+# that fed only scan inputs and now drive nothing. Spares and port buffers
+# stay.
+proc dead_buffer {inst} {
+    global spare_prefix
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} { return 0 }
+    if {[string match port_buffer_* [$inst getName]] || [string match $spare_prefix* [$inst getName]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        return [expr {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1}]
+    }
+    return 0
+}
+foreach flops $chains {
+    foreach flop $flops { [$flop findITerm SI] disconnect }
+}
+foreach tail $tails { $tail disconnect }
+set removed 0
+while 1 {
+    set dead {}
+    foreach inst [$block getInsts] {
+        if {[dead_buffer $inst]} { lappend dead $inst }
+    }
+    if {![llength $dead]} break
+    foreach inst $dead {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            $iterm disconnect
+            if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+puts "cts: $removed buffers of the old scan paths removed"
+
+# Stitch the new chains
+set index 0
+foreach flops $new_chains head $heads tail $tails {
+    set previous $head
+    foreach flop $flops {
+        [$flop findITerm SI] connect $previous
+        set qn [$flop findITerm QN]
+        if {[$qn getNet] eq "NULL"} { $qn connect [odb::dbNet_create $block "[$flop getName]_scan"] }
+        set previous [$qn getNet]
+    }
+    $tail connect $previous
+    puts "scan: chain $index of [llength $flops] flops"
+    incr index
+}
+
+# ---- Scan chains by clock leaf: end ----
 
 # Read the constraints again, so that the port delays follow the tree
 set ::clock_tree_built 1

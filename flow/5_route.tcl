@@ -12,7 +12,10 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -guide_file $build_dir/5_route.guide -congestion_iterations 50
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Pad only the ends that miss the hold margin. Without this the repair also
+# pads every end that meets it narrowly, against coupling that the sign-off's
+# extraction does not add, some 1,300 buffers.
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement
 global_route -guide_file $build_dir/5_route.guide -congestion_iterations 50

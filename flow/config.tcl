@@ -142,6 +142,9 @@ set setup_margin 5
 # Clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
+# The clock gates drive their leaf buffers themselves. The x1 gate of the RTL
+# needed a buffer behind it, one tree level (about 40 ps at SS) for nothing.
+set clock_gate_master ICGx4_ASAP7_75t_L
 set clock_wire_layer M5
 set hold_margin 3
 
