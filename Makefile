@@ -414,3 +414,34 @@ spare-eco-signoff: $(ECO_BUILD)/6_final.gds $(ECO_SRC)/tests/cases/$(ECO_CHANGE)
 	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ---- Spare-cell change: end ----
+
+# ---- Repair trace: begin ----
+
+# Where the repair's cells come from: hold buffers by cause, the clock tree of
+# core_clk and the workload power by group. The scripts read a layout's build
+# folder and its sign-off folder, which TRACE_LAYOUT and TRACE_SIGNOFF can
+# point at another layout; TRACE_SKEW_PS is the clock skew that counts as a
+# cause of hold buffers.
+TRACE_LAYOUT ?= $(BUILD)
+TRACE_SIGNOFF ?= build/signoff/$(DESIGN)
+TRACE_OUT ?= build/trace
+TRACE_SKEW_PS ?= 10
+.PHONY: trace
+trace:
+	@mkdir -p $(TRACE_OUT)
+	@for corner in slow fast; do for script in trace_hold trace_clock; do \
+	    log=$(TRACE_OUT)/$${script}_$$corner.log; \
+	    echo "trace: scripts/$$script.tcl at the $$corner corner, log in $$log"; \
+	    TRACE_CORNER=$$corner TRACE_LAYOUT=$(TRACE_LAYOUT) TRACE_OUT=$(TRACE_OUT) $(LAYOUT) scripts/$$script.tcl 2>&1 \
+	        | tee $$log | grep --line-buffered "^trace:" \
+	        || { tail -5 $$log; echo "trace: scripts/$$script.tcl failed at the $$corner corner"; exit 1; }; \
+	done; done
+	$(PIN) python3 scripts/trace_hold.py --trace $(TRACE_OUT) --layout $(TRACE_LAYOUT) --signoff $(TRACE_SIGNOFF) \
+	    --skew $(TRACE_SKEW_PS) 2>&1 | tee $(TRACE_OUT)/trace_hold.log | grep --line-buffered "^trace hold:"
+	$(PIN) $(PYTHON_EXE) scripts/trace_power.py --signoff $(TRACE_SIGNOFF) --def $(TRACE_LAYOUT)/6_final.def \
+	    $(addprefix --lef ,$(GDS_LEFS)) --lib-dir $(PLATFORM)/lib/NLDM --period-ps $(CORE_PERIOD_PS) \
+	    --sram-mw $(SRAM_CHARGE_MW) --clock-pins $(TRACE_OUT)/clock_pins_SS.tsv --out $(TRACE_OUT)/power.txt \
+	    2>&1 | tee $(TRACE_OUT)/trace_power.log | grep --line-buffered "^trace power:"
+	@ls -l $(TRACE_OUT)/*.txt
+
+# ---- Repair trace: end ----
