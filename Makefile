@@ -421,21 +421,25 @@ spare-eco-signoff: $(ECO_BUILD)/6_final.gds $(ECO_SRC)/tests/cases/$(ECO_CHANGE)
 # core_clk and the workload power by group. The scripts read a layout's build
 # folder and its sign-off folder, which TRACE_LAYOUT and TRACE_SIGNOFF can
 # point at another layout; TRACE_SKEW_PS is the clock skew that counts as a
-# cause of hold buffers.
+# cause of hold buffers. Each layout session loads one corner; the last two
+# time the clock tree stage's database as its own repair saw it.
 TRACE_LAYOUT ?= $(BUILD)
 TRACE_SIGNOFF ?= build/signoff/$(DESIGN)
 TRACE_OUT ?= build/trace
 TRACE_SKEW_PS ?= 10
+TRACE_SESSIONS = trace_hold:slow trace_clock:slow trace_hold:fast trace_clock:fast trace_hold:slow:4_cts \
+    trace_hold:fast:4_cts
 .PHONY: trace
 trace:
 	@mkdir -p $(TRACE_OUT)
-	@for corner in slow fast; do for script in trace_hold trace_clock; do \
-	    log=$(TRACE_OUT)/$${script}_$$corner.log; \
-	    echo "trace: scripts/$$script.tcl at the $$corner corner, log in $$log"; \
-	    TRACE_CORNER=$$corner TRACE_LAYOUT=$(TRACE_LAYOUT) TRACE_OUT=$(TRACE_OUT) $(LAYOUT) scripts/$$script.tcl 2>&1 \
-	        | tee $$log | grep --line-buffered "^trace:" \
+	@for session in $(TRACE_SESSIONS); do \
+	    IFS=: read script corner stage <<< "$$session"; \
+	    log=$(TRACE_OUT)/$${script}_$${stage:+$${stage}_}$$corner.log; \
+	    echo "trace: scripts/$$script.tcl at the $$corner corner$${stage:+ on $$stage}, log in $$log"; \
+	    env $${stage:+TRACE_STAGE=$$stage} TRACE_CORNER=$$corner TRACE_LAYOUT=$(TRACE_LAYOUT) TRACE_OUT=$(TRACE_OUT) \
+	        $(LAYOUT) scripts/$$script.tcl 2>&1 | tee $$log | grep --line-buffered "^trace:" \
 	        || { tail -5 $$log; echo "trace: scripts/$$script.tcl failed at the $$corner corner"; exit 1; }; \
-	done; done
+	done
 	$(PIN) python3 scripts/trace_hold.py --trace $(TRACE_OUT) --layout $(TRACE_LAYOUT) --signoff $(TRACE_SIGNOFF) \
 	    --skew $(TRACE_SKEW_PS) 2>&1 | tee $(TRACE_OUT)/trace_hold.log | grep --line-buffered "^trace hold:"
 	$(PIN) $(PYTHON_EXE) scripts/trace_power.py --signoff $(TRACE_SIGNOFF) --def $(TRACE_LAYOUT)/6_final.def \

@@ -20,6 +20,22 @@ proc trace_load {layout corner} {
     puts "trace: loaded $layout/6_final.odb at the $corner corner"
 }
 
+# Load the database of the clock tree stage with one corner's libraries, on
+# wires estimated from the placement as that stage's repair saw them
+proc trace_load_placed {layout stage corner} {
+    global signal_layers clock_layers clock_wire_layer
+    if {![file exists $layout/$stage.odb]} { error "trace: $layout/$stage.odb is missing" }
+    read_libraries [list $corner]
+    read_db $layout/$stage.odb
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+    puts "trace: loaded $layout/$stage.odb at the $corner corner on placement estimates"
+}
+
 # Give a database name without the escapes before brackets
 proc plain_name {name} {
     return [string map {\\ {}} $name]

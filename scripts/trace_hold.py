@@ -126,6 +126,7 @@ def main():
     parser.add_argument("--layout", required=True, help="build folder of the layout, for the stage DEFs")
     parser.add_argument("--signoff", required=True, help="sign-off folder of the same layout")
     parser.add_argument("--config", default="flow/config.tcl")
+    parser.add_argument("--stage", default="4_cts", help="stage whose own view of its hold buffers is compared")
     parser.add_argument("--skew", type=float, default=10.0,
                         help="capture clock later than launch by more than this (ps) counts as skew")
     args = parser.parse_args()
@@ -331,6 +332,33 @@ def main():
         rows.append([label] + [bins[(low, stage)] for stage in sorted(set(stages.values()))])
     table(out, "Endpoints padded past the margin, by their worse slack without the buffers, ps, and the stage of their "
           "first buffer", ["slack without"] + sorted(set(stages.values())), rows)
+
+    # Compare the clock tree stage's own view, where its sessions have run:
+    # each buffer that the stage put in, needed or not on the wires that the
+    # stage estimated from the placement
+    stage_ends = {corner: os.path.join(args.trace, f"hold_endpoints_{args.stage}_{corner}.tsv") for corner in CORNERS}
+    if all(os.path.exists(path) for path in stage_ends.values()):
+        stage_bare = {}
+        for corner in CORNERS:
+            for pin, row in read_endpoints(stage_ends[corner]).items():
+                if row["slack"] == "-":
+                    continue
+                for name in row["buffers"].split(","):
+                    bare = float(row["slack"]) - float(row["chain_delay"])
+                    stage_bare[name] = min(stage_bare.get(name, bare), bare)
+        counts = collections.Counter()
+        for name in buffers:
+            if stages[name] == args.stage:
+                if name not in stage_bare:
+                    stop(f"{name} was put in by {args.stage} but its trace there does not reach it")
+                counts[(owner[name]["cause"], stage_bare[name] < margin)] += 1
+        rows = [[cause, counts[(cause, True)], counts[(cause, False)]] for cause in CLASSES
+                if counts[(cause, True)] + counts[(cause, False)]]
+        table(out, f"Hold buffers that {args.stage} put in, by cause on the final wires and by their need on the "
+              f"stage's own placement estimates, at SS or FF", ["cause on the final wires", "needed at the stage",
+                                                                "not needed at the stage"], rows)
+    else:
+        print(f"trace hold: no trace of {args.stage} in {args.trace}, so its own view is not compared", flush=True)
 
     # Tabulate the start and end units that take the most buffers
     pairs = collections.defaultdict(lambda: {"buffers": 0, "ends": set(), "causes": collections.Counter()})

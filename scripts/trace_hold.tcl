@@ -10,7 +10,14 @@ set out_dir $env(TRACE_OUT)
 set tag [dict get $corner_tags $corner]
 file mkdir $out_dir
 
-trace_load $layout $corner
+# Read the final layout, or with TRACE_STAGE the clock tree stage's database
+# as its own repair saw it
+if {[info exists env(TRACE_STAGE)]} {
+    trace_load_placed $layout $env(TRACE_STAGE) $corner
+    set tag $env(TRACE_STAGE)_$tag
+} else {
+    trace_load $layout $corner
+}
 set block [ord::get_db_block]
 puts "trace: hold WNS [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps at $corner"
 
