@@ -228,18 +228,19 @@ def main():
         pins = [record for record in records.values() if record["cause"] == cause]
         corners = collections.Counter(owner[name]["needed"] for name in names)
         if cause == "no hold check":
-            rows.append([cause, len(names), len(untimed), "-", "-", "-", "-", "-", "-"])
+            rows.append([cause, len(names), len(untimed), "-", "-", "-", "-", "-", "-", "-"])
             continue
         rows.append([cause, len(names), len(pins), sum(record["from_port"] for record in pins),
                      " ".join(f"{need}:{corners[need]}" for need in needs if corners[need]),
                      median([record[record['deciding']]['nominal'] for record in pins]),
                      median([record[record['deciding']]['effective'] for record in pins]),
                      median([record[record['deciding']]['bare'] for record in pins]),
-                     median([record[record['deciding']]['chain'] for record in pins])])
+                     median([record[record['deciding']]['chain'] for record in pins]),
+                     median([record[record['deciding']]['slack'] for record in pins])])
     table(out, "Causes (medians at the corner that needed the buffers, FF where neither did; skew is capture "
           "minus launch arrival, nominal at the middle of early and late, effective as the check sees it)",
           ["cause", "buffers", "endpoints", "from ports", "buffers by corner", "nominal skew", "effective skew",
-           "slack without", "chain delay"], rows)
+           "slack without", "chain delay", "slack now"], rows)
 
     # Tabulate the endpoints by pin class and cause
     every = list(records.values()) + list(untimed.values())
@@ -385,14 +386,29 @@ def main():
     rows = [[key, count, len(pins)] for key, (count, pins) in sorted(groups.items(), key=lambda item: -item[1][0])[:15]]
     table(out, "Start and end registers with the most hold buffers", ["start -> end pin", "buffers", "endpoints"], rows)
 
-    # Tabulate the buffer cells by cause
+    # Tabulate the buffer cells by cause, with their workload power at TT from
+    # the sign-off's power table
+    power = {}
+    path = os.path.join(args.signoff, "power", "instances.tsv")
+    if not os.path.exists(path):
+        stop(f"{path} is missing")
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("hold"):
+                fields = line.rstrip("\n").split("\t")
+                power[fields[0]] = float(fields[5])
+    missing = [name for name in buffers if name not in power]
+    if missing:
+        stop(f"{path} lacks {len(missing)} hold buffers, {missing[0]} first")
     masters = sorted(set(re.sub(r"_ASAP7.*", "", master) for master, _ in buffers.values()))
     rows = []
     for cause in CLASSES:
-        counts = collections.Counter(re.sub(r"_ASAP7.*", "", buffers[name][0]) for name in buffers
-                                     if owner[name]["cause"] == cause)
-        rows.append([cause] + [counts[master] for master in masters])
-    table(out, "Hold buffer cells by cause", ["cause"] + masters, rows)
+        names = [name for name in buffers if owner[name]["cause"] == cause]
+        counts = collections.Counter(re.sub(r"_ASAP7.*", "", buffers[name][0]) for name in names)
+        rows.append([cause] + [counts[master] for master in masters] +
+                    [f"{sum(power[name] for name in names) * 1e6:.1f}"])
+    table(out, "Hold buffer cells by cause, and their power on the workload at TT",
+          ["cause"] + masters + ["power uW"], rows)
     out.close()
 
     # Write every endpoint with its figures
