@@ -409,6 +409,18 @@ def main():
                     [f"{sum(power[name] for name in names) * 1e6:.1f}"])
     table(out, "Hold buffer cells by cause, and their power on the workload at TT",
           ["cause"] + masters + ["power uW"], rows)
+
+    # Measure the delay of each hold cell where it stands alone on an endpoint
+    delays = collections.defaultdict(lambda: {corner: [] for corner in CORNERS})
+    for record in records.values():
+        if len(record["buffers"]) == 1:
+            master = re.sub(r"_ASAP7.*", "", buffers[record["buffers"][0]][0])
+            for corner in CORNERS:
+                delays[master][corner].append(record[corner]["chain"])
+    rows = [[master, len(delays[master]["FF"])] + [median(delays[master][corner]) for corner in CORNERS]
+            for master in masters if master in delays]
+    table(out, "Delay of a hold cell that stands alone before its endpoint, median ps",
+          ["cell", "endpoints"] + [f"at {corner}" for corner in CORNERS], rows)
     out.close()
 
     # Write every endpoint with its figures
