@@ -113,3 +113,11 @@ modes and every corner; the layout figures are the sign-off's where it ran.
      - 0
      - 0 (router), 0 (deck)
      - 13,972
+   * - ``r13`` trace of the ``r12`` layout: hold buffers, clock tree, power
+     - ``make trace`` on the released build, nothing rebuilt
+     - +19.6 (``r12``)
+     - 0
+     - +2.5 (``r12``)
+     - 0
+     - not run
+     - 13,972 (``r12``)
