@@ -24,17 +24,6 @@ proc net_pins {} {
 }
 set pins_before [net_pins]
 
-# Record each wire's length and shape count, to find the nets that the router
-# changes beyond those touched
-proc wire_marks {} {
-    set marks [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { dict set marks [$net getName] "[$wire getLength] [$wire count]" }
-    }
-    return $marks
-}
-set wires_before [wire_marks]
 set placements_before [lmap inst [$block getInsts] { list [$inst getName] [$inst getLocation] [$inst getOrient] }]
 
 # Find the spare ties and the spares whose inputs all still sit on them
@@ -316,24 +305,181 @@ foreach name $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
-detailed_route -output_drc $build_dir/6_final_drc.rpt
-set faults [check_wiring]
-if {$faults} { error "spare_eco: $faults wiring faults after routing" }
-drt::check_drc -output_file $build_dir/6_final_check_drc.rpt
 
-# Name the nets that the router changed although their pins did not
-set wires_after [wire_marks]
-set others {}
-dict for {name mark} $wires_before {
-    if {$name ni $touched && (![dict exists $wires_after $name] || [dict get $wires_after $name] ne $mark)} {
-        lappend others $name
+# Mark where each touched net may run: its pins and guides, with a margin
+set route_margin [expr {2 * $dbu}]
+set route_areas [dict create]
+foreach name $touched {
+    set net [$block findNet $name]
+    set boxes [concat [lmap iterm [$net getITerms] { $iterm getBBox }] [lmap bterm [$net getBTerms] { $bterm getBBox }] \
+        [lmap guide [$net getGuides] { $guide getBox }]]
+    set area [list [[lindex $boxes 0] xMin] [[lindex $boxes 0] yMin] [[lindex $boxes 0] xMax] [[lindex $boxes 0] yMax]]
+    foreach box $boxes {
+        lassign $area x1 y1 x2 y2
+        set area [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    }
+    lassign $area x1 y1 x2 y2
+    dict set route_areas $name [list [expr {$x1 - $route_margin}] [expr {$y1 - $route_margin}] [expr {$x2 + $route_margin}] [expr {$y2 + $route_margin}]]
+}
+
+# Hold every other routed net. The router moves sound wires to make way for
+# new ones, and neither FIXED wires nor dont_touch stop it, so each such net is
+# made special for the route, with its shapes as special wires, which the
+# router keeps as fixed obstacles. Its own wire is set aside and put back
+# unchanged afterwards.
+set held {}
+set held_shapes 0
+set shape_iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $route_areas [$net getName]]} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    $shape_iterator begin $wire
+    while {[$shape_iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            lassign [$shape getViaXY] x y
+            odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+            set box [$shape getBox]
+            odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+        incr held_shapes
+    }
+    $wire detach
+    $net setSpecial
+    lappend held $net $wire
+}
+puts "spare_eco: holding [expr {[llength $held] / 2}] nets, $held_shapes shapes, as special wires"
+
+# Keep the wider spacing of held nets with a non-default rule (the clock
+# trunks), which the router does not apply to a special net. Each of their
+# metal shapes near a touched net gets an obstruction widened by the rule's
+# extra spacing. The route's own report then also marks where these
+# obstructions meet held wires.
+proc spacer {rule layer x1 y1 x2 y2} {
+    global block route_areas
+    set layer_rule [$rule getLayerRule $layer]
+    if {[$layer getType] ne "ROUTING" || $layer_rule eq "NULL"} { return {} }
+    set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+    if {$extra <= 0} { return {} }
+    set box [list [expr {$x1 - $extra}] [expr {$y1 - $extra}] [expr {$x2 + $extra}] [expr {$y2 + $extra}]]
+    dict for {name area} $route_areas {
+        if {[lindex $box 0] < [lindex $area 2] && [lindex $box 2] > [lindex $area 0] &&
+            [lindex $box 1] < [lindex $area 3] && [lindex $box 3] > [lindex $area 1]} {
+            return [odb::dbObstruction_create $block $layer {*}$box]
+        }
+    }
+    return {}
+}
+set spacers {}
+foreach {net wire} $held {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    foreach box [[lindex [$net getSWires] 0] getWires] {
+        if {![$box isVia]} {
+            lappend spacers {*}[spacer $rule [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            continue
+        }
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        lassign [$box getViaXY] x y
+        foreach via_box [$via getBoxes] {
+            lappend spacers {*}[spacer $rule [$via_box getTechLayer] [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+                [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+        }
     }
 }
-puts "spare_eco: the router changed [llength $others] other nets: [join $others { }]"
+puts "spare_eco: [llength $spacers] obstructions keep the non-default spacing of held nets"
 
-# Write the database, the DEF and the netlists of the changed layout
-write_db $build_dir/6_final.odb
+detailed_route -output_drc $build_dir/spare_eco_route_drc.rpt
+
+# Check the route's markers: each must lie between a held wire and a spacing
+# obstruction, and none may name a touched net
+set handle [open $build_dir/spare_eco_route_drc.rpt]
+set markers 0
+set faults {}
+while {[gets $handle line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    incr markers
+    set fault [expr {"obstruction:" ni $sources}]
+    foreach source $sources {
+        if {[regexp {^net:(.+)$} [string map {\\ {}} $source] -> name] && [dict exists $route_areas $name]} { set fault 1 }
+    }
+    if {$fault} { lappend faults [string trim $sources] }
+}
+close $handle
+puts "spare_eco: the route left $markers markers, [llength $faults] of them on touched nets or between wires"
+if {[llength $faults]} { error "spare_eco: the route left violations: [join [lrange $faults 0 9] {; }]" }
+
+# Give the held nets their own wires back
+foreach obstruction $spacers { odb::dbObstruction_destroy $obstruction }
+foreach {net wire} $held {
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    $net clearSpecial
+    $wire attach $net
+}
+puts "spare_eco: gave [expr {[llength $held] / 2}] held nets their wires back"
+
+# Check that each touched net stayed inside its area, where the spacing of
+# the held nets was kept
+foreach name $touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} continue
+    set box [$wire getBBox]
+    lassign [dict get $route_areas $name] x1 y1 x2 y2
+    if {[$box xMin] < $x1 || [$box yMin] < $y1 || [$box xMax] > $x2 || [$box yMax] > $y2} {
+        error "spare_eco: net $name was routed outside its area"
+    }
+}
+
+# Check the wiring and the rules on the whole changed layout
+set faults [check_wiring]
+if {$faults} { error "spare_eco: $faults wiring faults after routing" }
+drt::check_drc -output_file $build_dir/6_final_drc.rpt
+
+# Read the supply nets and every other net of a DEF, each as its text
+proc def_nets {path} {
+    set nets [dict create]
+    set section ""
+    set handle [open $path]
+    while {[gets $handle line] >= 0} {
+        if {$section eq ""} {
+            if {[regexp {^(SPECIALNETS|NETS) } $line -> section]} { set name $section }
+            continue
+        }
+        if {[string match "END *" $line]} {
+            set section ""
+            continue
+        }
+        if {[string match "    - *" $line]} {
+            set name [string map {\\ {}} [lindex [split $line] 5]]
+            if {$section eq "SPECIALNETS"} { set name SPECIALNETS }
+        }
+        dict append nets $name $line\n
+    }
+    close $handle
+    return $nets
+}
+
+# Write the DEF and compare it with the released one: every net but the
+# touched ones, and the supply nets, must be there byte for byte
 write_def $build_dir/6_final.def
+set released_nets [def_nets $env(RELEASED_DIR)/6_final.def]
+set changed_nets [def_nets $build_dir/6_final.def]
+set others {}
+dict for {name text} $released_nets {
+    if {[dict exists $route_areas $name]} continue
+    if {![dict exists $changed_nets $name] || [dict get $changed_nets $name] ne $text} { lappend others $name }
+}
+puts "spare_eco: compared [dict size $released_nets] nets of the DEF with the released layout"
+puts "spare_eco: the router changed [llength $others] other nets[expr {[llength $others] ? ": [join $others { }]" : ""}]"
+if {[llength $others]} { error "spare_eco: [llength $others] nets whose pins did not change lost their released wiring" }
+
+# Write the database and the netlists of the changed layout
+write_db $build_dir/6_final.odb
 write_verilog -remove_cells $physical_cells $build_dir/6_final.v
 write_verilog -include_pwr_gnd $build_dir/6_final_physical.v
 puts "spare_eco: saved $build_dir/6_final.odb, .def and .v"
