@@ -323,9 +323,9 @@ foreach name $touched {
 }
 
 # Hold every other routed net. The router moves sound wires to make way for
-# new ones, and neither FIXED wires nor dont_touch stop it, so each such net is
-# made special for the route, with its shapes as special wires, which the
-# router keeps as fixed obstacles. Its own wire is set aside and put back
+# new ones, and dont_touch does not stop it, so each such net is made special
+# for the route, with its shapes as special wires, which the router never
+# routes and keeps as fixed obstacles. Its own wire is set aside and put back
 # unchanged afterwards.
 set held {}
 set held_shapes 0
