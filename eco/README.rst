@@ -116,6 +116,31 @@ scan enable and scan input stay tied low, which keeps it out of the chains.
 The script checks that no cell moved, takes the wires off every net whose
 pins changed and routes those nets again.
 
+Every other net keeps its released wires. The router would otherwise move
+routed wires to make room for the new ones, so for the detailed route each
+of these nets is made a special net whose shapes are a copy of its wires,
+and the router treats them as fixed. Its own wire is set aside and put back
+afterwards. A special net's non-default rule is not applied by the router,
+so the clock trunks' double spacing is kept by obstructions, each a trunk
+shape widened by the rule's extra spacing, wherever the widened shape
+reaches into the box around a touched net's pins and guides, grown by 2 um.
+The route's own report then also
+marks the places where these obstructions meet held wires. The stage stops
+with an error in each of these cases:
+
+- the route leaves a marker that names a touched net, or one that lies
+  between wires alone;
+- a touched net is routed outside that box, where no obstruction kept the
+  trunks' spacing;
+- the changed layout fails the wiring check;
+- the text of any net of the released DEF other than the touched ones, the
+  supply nets included, differs from its text in the changed DEF.
+
+The stage prints the count of other nets that changed, which must be zero,
+and names them. ``6_final_drc.rpt`` holds the rule check of the whole
+changed layout once the wires are back, and ``spare_eco_route_drc.rpt`` the
+route's own report with the obstructions in place.
+
 The sign-off configuration ``signoff/txs_sampler_eco.toml`` checks the
 changed layout against the same locked limits, with the changed RTL and its
 netlist, and a ``[frozen]`` table against the released final layout.
