@@ -474,7 +474,7 @@ dict for {name text} $released_nets {
     if {[dict exists $route_areas $name]} continue
     if {![dict exists $changed_nets $name] || [dict get $changed_nets $name] ne $text} { lappend others $name }
 }
-puts "spare_eco: compared [dict size $released_nets] nets of the DEF with the released layout"
+puts "spare_eco: compared the supply nets and [expr {[dict size $released_nets] - 1}] other nets of the DEF with the released layout"
 puts "spare_eco: the router changed [llength $others] other nets[expr {[llength $others] ? ": [join $others { }]" : ""}]"
 if {[llength $others]} { error "spare_eco: [llength $others] nets whose pins did not change lost their released wiring" }
 
