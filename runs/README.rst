@@ -113,3 +113,11 @@ modes and every corner; the layout figures are the sign-off's where it ran.
      - 0
      - 0 (router), 0 (deck)
      - 13,972
+   * - ``r13`` metal-only change with the other nets' wires held
+     - changed layout, GDS, frozen check alone (23 nets rerouted)
+     - +13.1 (stage reports)
+     - 0
+     - +3.8 (stage reports)
+     - not reported
+     - 0 (rule check)
+     - 13,972 (no cell added)
