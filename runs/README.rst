@@ -121,3 +121,11 @@ modes and every corner; the layout figures are the sign-off's where it ran.
      - 0
      - not run
      - 13,972 (``r12``)
+   * - ``r14`` metal-only change with the other nets' wires held
+     - changed layout, GDS, frozen check alone (23 nets rerouted)
+     - +13.1 (stage reports)
+     - 0
+     - +3.8 (stage reports)
+     - not reported
+     - 0 (rule check)
+     - 13,972 (no cell added)
