@@ -27,25 +27,29 @@ proc net_driver {net} {
     return NULL
 }
 
-# Find the clock gate of the registers that drive an SRAM's address, through
-# any buffers and inverters between them
-proc input_gate {sram} {
-    set inst [net_driver [[$sram findITerm {addr_in[0]}] getNet]]
-    while {$inst ne "NULL" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        set inst [net_driver [[$inst findITerm A] getNet]]
+# Find the clock gates of the registers that drive an SRAM's address and
+# write data, through any buffers and inverters between them
+proc input_gates {sram} {
+    set gates {}
+    foreach pin {{addr_in[0]} {wd_in[0]}} {
+        set inst [net_driver [[$sram findITerm $pin] getNet]]
+        while {$inst ne "NULL" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            set inst [net_driver [[$inst findITerm A] getNet]]
+        }
+        if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} { error "cts: no register drives $pin of [$sram getName]" }
+        set gate [net_driver [[$inst findITerm CLK] getNet]]
+        if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "cts: the register on $pin of [$sram getName] hangs under no clock gate"
+        }
+        if {$gate ni $gates} { lappend gates $gate }
     }
-    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} { error "cts: no address register in front of [$sram getName]" }
-    set gate [net_driver [[$inst findITerm CLK] getNet]]
-    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
-        error "cts: the address registers of [$sram getName] hang under no clock gate"
-    }
-    return $gate
+    return $gates
 }
 
 # Take each SRAM's clock gate off the tree while it is built. The SRAM wants
-# 50 ps of hold on every input, so hung back on the net of its channel's input
-# gate it leads the input registers by their leaf buffer, and the address and
-# write data need no hold buffers.
+# 50 ps of hold on every input, so hung back on the clock net of the earliest
+# of its channel's input gates it leads the input registers by at least their
+# leaf buffer, and the address and write data need no hold buffers.
 set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -53,7 +57,7 @@ foreach inst [$block getInsts] {
     if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
         error "cts: the clock of [$inst getName] comes from no clock gate"
     }
-    lappend sram_gates [list $gate [input_gate $inst]]
+    lappend sram_gates [list $gate [input_gates $inst]]
     [$gate findITerm CLK] disconnect
 }
 puts "cts: [llength $sram_gates] SRAM clock gates taken off the tree"
@@ -62,12 +66,22 @@ puts "cts: [llength $sram_gates] SRAM clock gates taken off the tree"
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable
 
-# Hang the SRAM clock gates on the nets of their channels' input gates
-foreach pair $sram_gates {
-    lassign $pair gate input
-    [$gate findITerm CLK] connect [[$input findITerm CLK] getNet]
-}
+# Hang the SRAM clock gates on the clock nets of their channels' earliest
+# input gates
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach pair $sram_gates {
+    lassign $pair gate inputs
+    set earliest ""
+    foreach input $inputs {
+        set arrival [get_property [get_pins [$input getName]/CLK] arrival_max_rise]
+        if {$earliest eq "" || $arrival < $first} {
+            set earliest $input
+            set first $arrival
+        }
+    }
+    [$gate findITerm CLK] connect [[$earliest findITerm CLK] getNet]
+}
 estimate_parasitics -placement
 
 # ---- Scan chains by clock leaf: begin ----
