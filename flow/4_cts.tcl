@@ -64,7 +64,9 @@ puts "cts: [llength $sram_gates] SRAM clock gates taken off the tree"
 
 # Build the trees, with clock wires priced as routed on M5
 set_wire_rc -clock -layer $clock_wire_layer
+set_max_fanout $cts_max_fanout [current_design]
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable
+set_max_fanout $max_fanout [current_design]
 
 # Hang the SRAM clock gates on the clock nets of their channels' earliest
 # input gates

@@ -145,6 +145,10 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 # The clock gates drive their leaf buffers themselves. The x1 gate of the RTL
 # needed a buffer behind it, one tree level (about 40 ps at SS) for nothing.
 set clock_gate_master ICGx4_ASAP7_75t_L
+# Leaves drive up to 40 clock pins, where the signal nets keep 24. The slew at
+# the registers stays under 50 ps at SS, and a quarter of the leaf buffers,
+# about 0.2 mW on the workload, goes.
+set cts_max_fanout 40
 set clock_wire_layer M5
 set hold_margin 3
 
