@@ -8,11 +8,17 @@ read_stage 5_route {slow fast}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Time both corners on extracted wires
+# Time both corners on extracted wires. The constraints are read again on
+# them, as sign-off reads them, since the port delays hang on the register
+# nearest the clock's mean arrival, which the extracted tree moves; the SPEF
+# follows again for the loads that they set.
 proc time_extracted {spef} {
     global platform
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
+    read_spef $spef
+    read_constraints
+    set_propagated_clock [all_clocks]
     read_spef $spef
     file delete $spef
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
