@@ -19,7 +19,7 @@ export THREADS
 PYTHON_EXE ?= python3
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn scan spares place cts route eco final gds views picture flowcheck check early test \
+.PHONY: synth floorplan pdn scan spares global-place place cts route eco final gds views picture flowcheck check early test \
     signoff tool-versions clean FORCE
 
 synth: $(BUILD)/1_synth.v
@@ -27,6 +27,7 @@ floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_2_pdn.odb
 scan: $(BUILD)/2_3_scan.odb
 spares: $(BUILD)/2_4_spares.odb
+global-place: $(BUILD)/3_1_place.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
@@ -80,9 +81,16 @@ $(BUILD)/2_4_spares.stamp: $(BUILD)/2_3_scan.odb FORCE
 $(BUILD)/2_4_spares.odb: $(BUILD)/2_4_spares.stamp
 	$(LAYOUT) flow/2_4_spares.tcl 2>&1 | tee $(BUILD)/2_4_spares.log
 
-# Placement, scan stitching and timing repair
-$(BUILD)/3_place.stamp: $(BUILD)/2_4_spares.odb FORCE
-	$(call stamp,$@,$(BUILD)/2_4_spares.odb flow/3_place.tcl $(FLOW_COMMON))
+# Global placement, scan stitching and port buffers
+$(BUILD)/3_1_place.stamp: $(BUILD)/2_4_spares.odb FORCE
+	$(call stamp,$@,$(BUILD)/2_4_spares.odb flow/3_1_place.tcl $(FLOW_COMMON))
+
+$(BUILD)/3_1_place.odb: $(BUILD)/3_1_place.stamp
+	$(LAYOUT) flow/3_1_place.tcl 2>&1 | tee $(BUILD)/3_1_place.log
+
+# Timing repair after placement
+$(BUILD)/3_place.stamp: $(BUILD)/3_1_place.odb FORCE
+	$(call stamp,$@,$(BUILD)/3_1_place.odb flow/3_place.tcl $(FLOW_COMMON))
 
 $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
 	$(LAYOUT) flow/3_place.tcl 2>&1 | tee $(BUILD)/3_place.log

@@ -13,7 +13,7 @@ chain, and the stream at each scan_out must equal the stream at its scan_in,
 delayed by exactly the traced length and inverted by the traced parity. The
 length and parity are also measured from the streams alone, and both must
 agree with the trace. Each traced length must also equal the one that the
-stitch step wrote into build/txs_sampler/3_place.log, and every scan flop of
+stitch step wrote into build/txs_sampler/3_1_place.log, and every scan flop of
 the netlist must lie on a chain, but for the spare flops (--spares, an
 instance pattern), which must lie on none.
 
@@ -398,7 +398,7 @@ def main():
     longest = max(len(chain["flops"]) for chain in chains)
 
     # Read the chain lengths that the stitch step recorded in its log
-    stitch_log = os.path.join(args.build, "3_place.log")
+    stitch_log = os.path.join(args.build, "3_1_place.log")
     if not os.path.exists(stitch_log):
         stop("no stitch log %s" % stitch_log)
     recorded = {}
