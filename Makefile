@@ -19,7 +19,7 @@ export THREADS
 PYTHON_EXE ?= python3
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn scan spares global-place place cts route eco final gds views picture flowcheck check early test \
+.PHONY: synth floorplan pdn scan spares global-place trees place cts route eco final gds views picture flowcheck check early test \
     signoff tool-versions clean FORCE
 
 synth: $(BUILD)/1_synth.v
@@ -28,6 +28,7 @@ pdn: $(BUILD)/2_2_pdn.odb
 scan: $(BUILD)/2_3_scan.odb
 spares: $(BUILD)/2_4_spares.odb
 global-place: $(BUILD)/3_1_place.odb
+trees: $(BUILD)/3_2_trees.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
@@ -88,9 +89,16 @@ $(BUILD)/3_1_place.stamp: $(BUILD)/2_4_spares.odb FORCE
 $(BUILD)/3_1_place.odb: $(BUILD)/3_1_place.stamp
 	$(LAYOUT) flow/3_1_place.tcl 2>&1 | tee $(BUILD)/3_1_place.log
 
+# Scan enable and reset trees
+$(BUILD)/3_2_trees.stamp: $(BUILD)/3_1_place.odb FORCE
+	$(call stamp,$@,$(BUILD)/3_1_place.odb $(BUILD)/synchronizers.txt flow/3_2_trees.tcl $(FLOW_COMMON))
+
+$(BUILD)/3_2_trees.odb: $(BUILD)/3_2_trees.stamp
+	SYNCHRONIZERS=$(BUILD)/synchronizers.txt $(LAYOUT) flow/3_2_trees.tcl 2>&1 | tee $(BUILD)/3_2_trees.log
+
 # Timing repair after placement
-$(BUILD)/3_place.stamp: $(BUILD)/3_1_place.odb FORCE
-	$(call stamp,$@,$(BUILD)/3_1_place.odb flow/3_place.tcl $(FLOW_COMMON))
+$(BUILD)/3_place.stamp: $(BUILD)/3_2_trees.odb FORCE
+	$(call stamp,$@,$(BUILD)/3_2_trees.odb flow/3_place.tcl $(FLOW_COMMON))
 
 $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
 	$(LAYOUT) flow/3_place.tcl 2>&1 | tee $(BUILD)/3_place.log

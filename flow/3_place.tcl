@@ -3,10 +3,10 @@
 source flow/config.tcl
 source flow/common.tcl
 
-read_stage 3_1_place
+read_stage 3_2_trees
 set_max_fanout $max_fanout [current_design]
 
-# Repair slews, loads and fanout, the scan enable's tree among them
+# Repair slews, loads and fanout, which leaves the dont_touch trees as built
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -201,3 +201,138 @@ proc instance_area {insts} {
     }
     return $area
 }
+
+# Tell buffers and inverters apart from logic
+proc buffer_master {inst} {
+    return [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]
+}
+
+# Find the nets that carry planned trees: the scan enable port's net, and
+# the logic reset of each reset synchronizer, the net that leaves the
+# synchronizer behind its plain flop. Returns tree names and nets in pairs.
+proc tree_nets {synchronizer_file} {
+    global reset_sync_module
+    set block [ord::get_db_block]
+    set trees [list scan_en_tree [[$block findBTerm scan_en] getNet]]
+    if {[lindex $trees 1] eq "NULL"} { error "trees: scan_en has no net" }
+    set handle [open $synchronizer_file]
+    set prefixes {}
+    foreach line [split [read $handle] \n] {
+        if {[llength $line] == 2 && [lindex $line 0] eq $reset_sync_module} { lappend prefixes [lindex $line 1] }
+    }
+    close $handle
+    foreach prefix $prefixes {
+        set inside {}
+        set plain {}
+        foreach inst [$block getInsts] {
+            if {[string first "$prefix." [$inst getName]] != 0} continue
+            dict set inside $inst 1
+            if {[[$inst getMaster] isSequential] && [$inst findITerm RESETN] eq "NULL"} { lappend plain $inst }
+        }
+        # Follow the plain flop's output through the synchronizer's own cells
+        set found {}
+        set queue $plain
+        set seen {}
+        while {[llength $queue]} {
+            set queue [lassign $queue inst]
+            if {[dict exists $seen $inst]} continue
+            dict set seen $inst 1
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} continue
+                    if {[dict exists $inside [$load getInst]]} {
+                        lappend queue [$load getInst]
+                    } else {
+                        lappend found $net
+                    }
+                }
+            }
+        }
+        set found [lsort -unique $found]
+        if {[llength $plain] == 0} continue
+        if {[llength $found] != 1} { error "trees: $prefix has [llength $found] logic reset nets, one expected" }
+        lappend trees "[regsub -all {^u_|_sync$} $prefix {}]_tree" [lindex $found 0]
+    }
+    return $trees
+}
+
+# Walk a net through the buffers and inverters that the flow added, level by
+# level, to the loads behind them. Returns the buffers of each level, each
+# load with its inversion, the nets and the largest fanout among them.
+proc trace_tree {net} {
+    set levels {}
+    set sinks {}
+    set nets {}
+    set fanout 0
+    set frontier [list [list $net 0]]
+    while {[llength $frontier]} {
+        set next {}
+        set buffers {}
+        foreach entry $frontier {
+            lassign $entry current parity
+            lappend nets $current
+            set loads 0
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                incr loads
+                set inst [$iterm getInst]
+                set output [$inst getFirstOutput]
+                if {[buffer_master $inst] && [$inst getSourceType] eq "TIMING" && $output ne "NULL"
+                    && [$output getNet] ne "NULL"} {
+                    lappend buffers $inst
+                    set invert [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
+                    lappend next [list [$output getNet] [expr {$parity ^ $invert}]]
+                } else {
+                    lappend sinks [list $iterm $parity]
+                }
+            }
+            set fanout [expr {max($fanout, $loads)}]
+        }
+        if {[llength $buffers]} { lappend levels $buffers }
+        set frontier $next
+    }
+    return [dict create levels $levels sinks $sinks nets $nets fanout $fanout]
+}
+
+# Find the timing pin that drives a tree: its input port or its driver's pin
+proc tree_source {net} {
+    foreach bterm [$net getBTerms] { return [get_ports [$bterm getName]] }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [sta::db_to_sta_pin $iterm] }
+    }
+    error "trees: [$net getName] has no driver"
+}
+
+# Time a traced tree in one scene: the largest slew at a sink, the settle
+# time (the latest arrival at a sink less that at the source pin) and the
+# earliest of the sinks' latest arrivals on the same count
+proc time_tree {tree source {scene ""}} {
+    set option [expr {$scene eq "" ? {} : [list -scene $scene]}]
+    set arrivals {}
+    foreach pin [concat [list $source] [lmap entry [dict get $tree sinks] { sta::db_to_sta_pin [lindex $entry 0] }]] {
+        sta::redirect_string_begin
+        report_arrival {*}$option -digits 3 $pin
+        set text [sta::redirect_string_end]
+        set latest ""
+        foreach {match early late} [regexp -all -inline {[rf] (-?[\d.]+):(-?[\d.]+)} $text] {
+            if {$latest eq "" || $late > $latest} { set latest $late }
+        }
+        if {$latest eq ""} { error "trees: no arrival at [get_full_name $pin] $scene" }
+        lappend arrivals $latest
+    }
+    set slew 0.0
+    foreach entry [dict get $tree sinks] {
+        sta::redirect_string_begin
+        report_slews {*}[string map {-scene -scenes} $option] -digits 3 [sta::db_to_sta_pin [lindex $entry 0]]
+        set text [sta::redirect_string_end]
+        foreach {match early late} [regexp -all -inline {[\^v] (-?[\d.]+):(-?[\d.]+)} $text] {
+            set slew [expr {max($slew, $late)}]
+        }
+    }
+    set sinks [lrange $arrivals 1 end]
+    set source_arrival [lindex $arrivals 0]
+    return [list $slew [expr {[tcl::mathfunc::max {*}$sinks] - $source_arrival}] \
+        [expr {[tcl::mathfunc::min {*}$sinks] - $source_arrival}]]
+}

@@ -139,6 +139,25 @@ set unbuffered_ports {core_clk ring_clk scan_en test_mode}
 # routing and for sign-off's own extraction
 set setup_margin 5
 
+# Scan enable and reset trees
+# Buffer trees on scan_en and on the logic reset of each synchronizer of the
+# module below. The sinks are bisected into clusters of at most tree_fanout
+# pins within tree_leaf_span um of half perimeter, and the buffers above them
+# into clusters of tree_upper_fanout. A leaf of 24 SE pins of 1.0 fF and about
+# 25 um of wire at 0.17 fF/um loads its buffer with about 28 fF, which a BUFx8
+# drives at SS with a slew of about 50 ps and a BUFx4 with about 90 ps. Each
+# buffer starts at the smallest master and is sized up while a load's slew at
+# SS exceeds tree_slew, well inside the kit's limit of 320 ps. On the placed
+# layout, upper fanouts of 8 to 16 gave settle times within 30 ps of each
+# other, and 4 was slower by one level.
+set reset_sync_module txs_reset_sync
+set tree_masters {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tree_inverters {INVx4_ASAP7_75t_L INVx8_ASAP7_75t_L INVx11_ASAP7_75t_L}
+set tree_fanout 24
+set tree_leaf_span 20.0
+set tree_upper_fanout 12
+set tree_slew 80
+
 # Clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
