@@ -40,6 +40,18 @@ build/own/figures_CORNER.spef. The figures are:
   cells that are not buffers are logic rebuilt by repair.
 - the spare cells by kind, and each unit's farthest cell from a free spare
   of each kind (scripts/spare_figures.py, in a session of its own)
+- the buffers and inverters that the flow added, by kind: the scan enable
+  and reset trees (named TREE_LEVEL_N), the clock trees (clkbuf_), the port
+  buffers, and the other cells of source TIMING, which repair added
+- each tree of flow/3_2_trees.tcl, found as that stage finds it: its sinks,
+  levels and cells by master, the repair cells on it and its cells sized to
+  a master outside the tree's lists (limit none of either), its largest
+  fanout, its largest slew at a sink (limit 320 ps, the kit's), its settle
+  time (the latest arrival at a sink less that at the source pin) and its
+  earliest sink on the same count, and for the resets the worst setup and
+  hold slack of the paths through its sinks. The arrivals are taken last in
+  the session, with scan_en and test_mode free of their case values and an
+  input delay of 0 on scan_en, so that the port has an arrival to count from.
 
 With --placed it measures a placed database (--db) on wires estimated from
 the placement, leaves out the M7 figures, and gives each read port's longest
@@ -56,7 +68,10 @@ that cannot be read. It was seen to fail on a doctored copy of the final
 database (build/own/bad_figures.odb) in which every RVT logic cell had been
 swapped for its SLVT twin, with an SLVT share of 75.3%, and on a doctored copy
 of the placed database (build/own/bad_window.odb) in which five window file
-registers had left the group and the region.
+registers had left the group and the region. On the final database of
+release 1.1, built before the tree stage, it failed five limits: the repair
+cells and the masters on the scan enable and the core reset, and the ring
+reset, which had no tree at all.
 """
 
 import argparse
@@ -82,7 +97,8 @@ def stop(text):
 
 def read_figures(path, corner, placed):
     """Read one session's figure lines, refusing any that it does not know."""
-    figures = {"clock": {}, "port": {}, "port_path": {}, "band_net": [], "window_class": {}}
+    figures = {"clock": {}, "port": {}, "port_path": {}, "band_net": [], "window_class": {}, "tree": {},
+               "tree_masters": {}}
     patterns = {
         "corner": r"corner (\w+) (\S+)$",
         "parasitics": r"parasitics (\S+)$",
@@ -95,6 +111,9 @@ def read_figures(path, corner, placed):
         "port_path": r"port_path (\d) (\S+) (\S+)$",
         "window": r"window" + r" (\d+)" * 4 + r" ([\d.]+)" * 4 + r" (\d+)" * 6 + "$",
         "window_class": r"window_class (\w+) (\d+) (\d+)$",
+        "buffers": r"buffers (\d+) (\d+) (\d+) (\d+)$",
+        "tree": r"tree (\w+)" + r" (\d+)" * 7 + r" ([\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+|none) (-?[\d.]+|none)$",
+        "tree_masters": r"tree_masters (\w+)((?: \w+ \d+)*)$",
     }
     for number, line in enumerate(open(path), 1):
         line = line.strip()
@@ -114,9 +133,15 @@ def read_figures(path, corner, placed):
             figures["band_net"].append(values[0])
         elif key == "window_class":
             figures["window_class"][values[0]] = (int(values[1]), int(values[2]))
+        elif key == "tree":
+            figures["tree"][values[0]] = [int(v) for v in values[1:8]] + [float(v) for v in values[8:11]] + \
+                [None if v == "none" else float(v) for v in values[11:]]
+        elif key == "tree_masters":
+            words = values[1].split()
+            figures["tree_masters"][values[0]] = dict(zip(words[0::2], (int(v) for v in words[1::2])))
         else:
             figures[key] = values
-    for key in ("corner", "parasitics", "utilization", "cells", "window") + (() if placed else ("m7",)):
+    for key in ("corner", "parasitics", "utilization", "cells", "window", "buffers") + (() if placed else ("m7",)):
         if key not in figures:
             stop("%s has no %s line" % (path, key))
     if figures["corner"][0] != corner:
@@ -127,6 +152,8 @@ def read_figures(path, corner, placed):
         stop("%s lacks a window file class figure" % path)
     if sorted(figures["port"]) != list(range(6)) or sorted(figures["port_path"]) != list(range(6)):
         stop("%s lacks a read-port figure" % path)
+    if sorted(figures["tree"]) != sorted(TREES) or sorted(figures["tree_masters"]) != sorted(TREES):
+        stop("%s has trees %s, %s expected" % (path, " ".join(sorted(figures["tree"])) or "none", " ".join(TREES)))
     return figures
 
 
@@ -153,6 +180,9 @@ def main():
     if not os.path.exists(database):
         stop("no database %s" % database)
     print("layout: %s" % database, flush=True)
+    synchronizers = os.path.join(args.build, "synchronizers.txt")
+    if not os.path.exists(synchronizers):
+        stop("no synchronizer list %s" % synchronizers)
 
     # Measure each corner in a session of its own
     corners = {}
@@ -161,7 +191,8 @@ def main():
         if os.path.exists(path):
             os.remove(path)
         log_path = os.path.join(args.out, "figures_%s.log" % corner)
-        environment = dict(os.environ, FIGURES_CORNER=corner, FIGURES_DB=database, FIGURES_OUT=args.out)
+        environment = dict(os.environ, FIGURES_CORNER=corner, FIGURES_DB=database, FIGURES_OUT=args.out,
+                           FIGURES_SYNCHRONIZERS=synchronizers)
         environment.pop("FIGURES_SPEF", None)
         environment.pop("FIGURES_PLACED", None)
         spef = re.sub(r"\.odb$", "_%s.spef" % label, database)
@@ -240,6 +271,8 @@ def main():
     row("  west / east / south / north", "%d / %d / %d / %d" % (west, east, south, north), "", "", None)
     add_window_classes(row, slow, unit)
 
+    add_trees(row, slow, fast)
+
     # Spare cells
     spare_figures.measure(row, args.layout, database, args.out, stop)
 
@@ -270,6 +303,7 @@ WINDOW_CLASSES = {
     "logic": "read and write logic of the netlist",
     "read_repeaters": "repeaters on the read nets to the lanes",
     "file_buffers": "buffers inside its own logic",
+    "trees": "scan enable and reset tree buffers",
     "scan_path": "buffers on the scan path",
     "scan_enable": "scan enable buffers",
     "write_buffers": "buffers on nets into the file",
@@ -292,6 +326,38 @@ def add_window_classes(row, slow, unit):
             row("  " + label, "%d / %d" % (inside, outside), "", "", None)
 
 # ---- Window file query by class: end ----
+
+
+# ---- Scan enable and reset trees: begin ----
+
+TREES = ("scan_en_tree", "core_reset_tree", "ring_reset_tree")
+SLEW_LIMIT = 320.0
+
+
+def add_trees(row, slow, fast):
+    tree, clock, repair, port = (int(v) for v in slow["buffers"])
+    row("buffers added: trees / clock / repair / ports", "%d / %d / %d / %d" % (tree, clock, repair, port), "", "",
+        None)
+    for name in TREES:
+        sinks, inverted, levels, buffers, foreign, resized, fanout, slew_ss, settle_ss, earliest_ss, setup, hold = \
+            slow["tree"][name]
+        slew_ff, settle_ff, earliest_ff = fast["tree"][name][7:10]
+        masters = ", ".join("%d %s" % (count, master) for master, count in sorted(slow["tree_masters"][name].items()))
+        row(name, "%d sinks (%d inverted), %d levels" % (sinks, inverted, levels), "", "", None)
+        row("  buffers", "%d (%s)" % (buffers, masters or "none"), "", "", None)
+        row("  repair cells on the tree", "%d" % foreign, "", "0", foreign == 0 and levels > 0)
+        row("  tree cells sized off the list", "%d" % resized, "", "0", resized == 0)
+        row("  max fanout", "%d" % fanout, "", "", None)
+        row("  max sink slew (ps)", "%.1f" % slew_ss, "%.1f" % slew_ff, "<= %.0f" % SLEW_LIMIT,
+            max(slew_ss, slew_ff) <= SLEW_LIMIT)
+        row("  settle time, earliest sink (ps)", "%.1f, %.1f" % (settle_ss, earliest_ss),
+            "%.1f, %.1f" % (settle_ff, earliest_ff), "", None)
+        if setup is not None or hold is not None:
+            slacks = ["/".join("none" if v is None else "%.1f" % v for v in corner["tree"][name][10:])
+                      for corner in (slow, fast)]
+            row("  setup / hold slack through it (ps)", slacks[0], slacks[1], "", None)
+
+# ---- Scan enable and reset trees: end ----
 
 
 def add_ports(rows, row, slow, fast, length):

@@ -227,7 +227,8 @@ proc drives_clock {inst} {
     }
     return 0
 }
-set window_classes {registers logic read_repeaters write_buffers scan_enable scan_path file_buffers clock rebuilt_logic}
+set window_classes {registers logic read_repeaters write_buffers trees scan_enable scan_path file_buffers clock
+    rebuilt_logic}
 set class_counts [dict create]
 foreach class $window_classes { dict set class_counts $class [list 0 0] }
 set window_members [dict create]
@@ -240,6 +241,8 @@ foreach inst $window_cells {
         set class logic
     } elseif {![buffer_cell $inst]} {
         set class rebuilt_logic
+    } elseif {[regexp {_tree_\d+_\d+$} [$inst getName]]} {
+        set class trees
     } elseif {[drives_clock $inst]} {
         set class clock
     } else {
@@ -485,6 +488,63 @@ for {set port 0} {$port < 6} {incr port} {
         [format %.2f [expr {double($longest) / $dbu}]] $longest_net
     figure port_path $port {*}$worst_path
 }
+
+# ---- Scan enable and reset trees: begin ----
+
+# Count the buffers and inverters that the flow added, by kind
+set kinds [dict create tree 0 clock 0 repair 0 port 0]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![buffer_cell $inst] || [string match $spare_prefix* $name]} continue
+    if {[regexp {_tree_\d+_\d+$} $name]} {
+        dict incr kinds tree
+    } elseif {[string match clkbuf_* $name]} {
+        dict incr kinds clock
+    } elseif {[regexp {^port_buffer_\d+$} $name]} {
+        dict incr kinds port
+    } elseif {[$inst getSourceType] eq "TIMING"} {
+        dict incr kinds repair
+    }
+}
+figure buffers {*}[dict values $kinds]
+
+# Measure each tree: its cells, the repair cells on it, the slack of the
+# paths through its sinks, and its sinks' slew and settle time. The settle
+# time needs the test controls free and an arrival at scan_en, so it comes
+# last in the session.
+set trees [tree_nets $env(FIGURES_SYNCHRONIZERS)]
+set slacks [dict create]
+foreach {name net} $trees {
+    set tree [trace_tree $net]
+    set pins [lmap entry [dict get $tree sinks] { sta::db_to_sta_pin [lindex $entry 0] }]
+    set slack {}
+    foreach delay {max min} {
+        set path_end [lindex [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+        lappend slack [expr {$path_end eq "" ? "none" : [format %.1f [expr {[$path_end slack] * 1e12}]]}]
+    }
+    dict set slacks $name $slack
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_input_delay 0 [get_ports scan_en]
+foreach {name net} $trees {
+    set tree [trace_tree $net]
+    set buffers [concat {*}[dict get $tree levels]]
+    set foreign [llength [lsearch -all -not -regexp [lmap buffer $buffers { $buffer getName }] "^${name}_\\d+_\\d+\$"]]
+    set masters [dict create]
+    set resized 0
+    foreach buffer $buffers {
+        set master [[$buffer getMaster] getName]
+        dict incr masters [regsub {_ASAP7_75t_} $master {_}]
+        if {$master ni [concat $tree_masters $tree_inverters]} { incr resized }
+    }
+    lassign [time_tree $tree [tree_source $net]] slew settle earliest
+    figure tree $name [llength [dict get $tree sinks]] [llength [lsearch -all -index 1 [dict get $tree sinks] 1]] \
+        [llength [dict get $tree levels]] [llength $buffers] $foreign $resized [dict get $tree fanout] \
+        [format %.1f $slew] [format %.1f $settle] [format %.1f $earliest] {*}[dict get $slacks $name]
+    figure tree_masters $name {*}[dict get $masters]
+}
+
+# ---- Scan enable and reset trees: end ----
 
 close $figures
 puts "figures: written to $out_dir/figures_$corner.txt"
