@@ -30,6 +30,7 @@ CROSSBAR = ("bank crossbar", 0x6B1E2E)
 # Cells that the flow adds, by their names, spares among them
 FLOW_CELLS = [
     ("clock tree buffers", r"clkbuf_", 0x111111),
+    ("scan enable and reset trees", r"\w+_tree_\d+_\d+$", 0x7A7A00),
     ("repair buffers", r"(hold|rebuffer|load_slew|fanout|port_buffer_)\d+$", 0xBDBDBD),
     ("spare cells", r"spare_", 0xE0218A),
 ]
