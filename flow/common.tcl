@@ -229,6 +229,8 @@ proc tree_nets {synchronizer_file} {
             dict set inside $inst 1
             if {[[$inst getMaster] isSequential] && [$inst findITerm RESETN] eq "NULL"} { lappend plain $inst }
         }
+        if {![llength $plain]} continue
+
         # Follow the plain flop's output through the synchronizer's own cells
         set found {}
         set queue $plain
@@ -251,7 +253,6 @@ proc tree_nets {synchronizer_file} {
             }
         }
         set found [lsort -unique $found]
-        if {[llength $plain] == 0} continue
         if {[llength $found] != 1} { error "trees: $prefix has [llength $found] logic reset nets, one expected" }
         lappend trees "[regsub -all {^u_|_sync$} $prefix {}]_tree" [lindex $found 0]
     }
