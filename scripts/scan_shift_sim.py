@@ -13,8 +13,9 @@ chain, and the stream at each scan_out must equal the stream at its scan_in,
 delayed by exactly the traced length and inverted by the traced parity. The
 length and parity are also measured from the streams alone, and both must
 agree with the trace. Each traced length must also equal the one that the
-stitch step wrote into its log (build/txs_sampler/4_cts.log, where the
-clock tree stage stitches the chains again by clock leaf), and every scan flop of
+last stitch step wrote into its log (build/txs_sampler/4_cts.log, where
+the clock tree stage stitches the chains again by clock leaf), and every
+scan flop of
 the netlist must lie on a chain, but for the spare flops (--spares, an
 instance pattern), which must lie on none.
 
