@@ -15,9 +15,8 @@ length and parity are also measured from the streams alone, and both must
 agree with the trace. Each traced length must also equal the one that the
 last stitch step wrote into its log (build/txs_sampler/4_cts.log, where
 the clock tree stage stitches the chains again by clock leaf), and every
-scan flop of
-the netlist must lie on a chain, but for the spare flops (--spares, an
-instance pattern), which must lie on none.
+scan flop of the netlist must lie on a chain, but for the spare flops
+(--spares, an instance pattern), which must lie on none.
 
 The netlist is build/txs_sampler/6_final.v when it exists; until then one is
 written from 5_route.odb into build/own/ with the layout command given in
