@@ -16,6 +16,7 @@ module txs_bank (
   logic [63:0] write_data_q;
   logic        read_done;
   logic        input_clk;
+  logic        write_clk;
   logic        ram_clk;
   logic        output_clk;
   logic [63:0] ram_data;
@@ -40,8 +41,19 @@ module txs_bank (
   );
 
   always_ff @(posedge input_clk) begin
-    write_q      <= write;
-    address_q    <= address;
+    write_q   <= write;
+    address_q <= address;
+  end
+
+  // Load the write data only for a write, since a read leaves it unused
+  txs_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (access & write),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_data_q <= write_data;
   end
 
