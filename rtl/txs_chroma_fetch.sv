@@ -242,9 +242,10 @@ module txs_chroma_fetch #(
   );
 
   // Hold the stored head decoded in a register of its own, so that stage 7
-  // starts from flops and not from the queue's read select. Only a departing
-  // head, or an empty queue, loads it.
-  assign head_load = ~head_stored | run_beat;
+  // starts from flops and not from the queue's read select. A departing head,
+  // or an empty queue, loads it. The clock runs only where the next head is
+  // stored: with a push, or with a second request behind a running head.
+  assign head_load = dq_push | (run_beat & (stored >= 4'd2));
 
   txs_clock_gate u_head_gate (
     .clk       (clk),
