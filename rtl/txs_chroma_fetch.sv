@@ -75,6 +75,8 @@ module txs_chroma_fetch #(
   logic [FAST-1:0]               refill_fast;
   logic                          head_load;
   logic                          head_clk;
+  logic                          control_load;
+  logic                          control_clk;
   logic                          stored_miss;
   logic [SITES-1:0][2:0]         stored_kernel;
   logic [4:0]                    stored_sx;
@@ -435,10 +437,21 @@ module txs_chroma_fetch #(
   assign cb_wdata = cpend_data;
   assign cpend_taken = cb_we;
 
+  // Clock the pointers, the beat state and the directory's valid bits in
+  // reset, while a request is at the head and while a slot is retagged
+  assign control_load = ~rst_n | head_valid | inv_valid;
+
+  txs_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_load),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
   // Update the queue pointers
   assign stored_next = stored + 4'(dq_push) - 4'(leave);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       write_slot <= DEPTH'(1);
       read_slot <= DEPTH'(1);
@@ -467,7 +480,7 @@ module txs_chroma_fetch #(
   end
 
   // Step through the beats of a request
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       held <= 1'b0;
@@ -527,7 +540,7 @@ module txs_chroma_fetch #(
   end
 
   // Record allocations and drop entries of a retagged slot
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       directory_valid <= '0;
     end else begin
