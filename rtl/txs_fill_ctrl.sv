@@ -69,6 +69,10 @@ module txs_fill_ctrl #(
 
   logic [3:0][4:0]         busy;
   logic [3:0]              draining;
+  logic                    counter_load;
+  logic                    counter_clk;
+  logic                    pending_load;
+  logic                    pending_clk;
 
   logic [7:0]              luma_pending;
   logic [7:0][7:0]         luma_pending_address;
@@ -165,8 +169,30 @@ module txs_fill_ctrl #(
 
   assign pop = head_valid & ~head_held & ~head_blocked;
 
+  // Clock the busy counts and the chroma ages in reset, while a request takes
+  // or releases a slot, and while a chroma word waits or its age is cleared
+  assign counter_load = ~rst_n | (busy_take != 4'd0) | busy_release | (cpend_valid != 4'd0) | (chroma_age != '0);
+
+  txs_clock_gate u_counter_gate (
+    .clk       (clk),
+    .enable    (counter_load),
+    .scan_en   (scan_en),
+    .gated_clk (counter_clk)
+  );
+
+  // Clock the pending words and their ages in reset, while the queue holds a
+  // transfer and while a word is pending
+  assign pending_load = ~rst_n | head_valid | (luma_pending != 8'd0) | (cpend_valid != 4'd0);
+
+  txs_clock_gate u_pending_gate (
+    .clk       (clk),
+    .enable    (pending_load),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
   // Count the requests that hold each slot
-  always_ff @(posedge clk) begin
+  always_ff @(posedge counter_clk) begin
     if (!rst_n) begin
       busy <= '0;
     end else begin
@@ -211,7 +237,7 @@ module txs_fill_ctrl #(
   end
 
   // Hold one luma word a bank
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pending_clk) begin
     if (!rst_n) begin
       luma_pending <= 8'd0;
     end else begin
@@ -240,7 +266,7 @@ module txs_fill_ctrl #(
   end
 
   // Age the oldest luma word
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pending_clk) begin
     if (!rst_n) begin
       luma_age <= 5'd0;
     end else if (luma_flush || (luma_pending == 8'd0)) begin
@@ -265,7 +291,7 @@ module txs_fill_ctrl #(
                          ~bubble_wait & ~luma_flush;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pending_clk) begin
     if (!rst_n) begin
       bubble_wait <= 1'b0;
     end else begin
@@ -287,7 +313,7 @@ module txs_fill_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pending_clk) begin
     if (!rst_n) begin
       cpend_valid <= 4'd0;
     end else begin
@@ -315,7 +341,7 @@ module txs_fill_ctrl #(
     assign cpend_data[b] = data_q;
 
     // Age each chroma word
-    always_ff @(posedge clk) begin
+    always_ff @(posedge counter_clk) begin
       if (!rst_n) begin
         chroma_age[b] <= 5'd0;
       end else if (!cpend_valid[b]) begin
