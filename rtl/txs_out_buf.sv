@@ -35,6 +35,9 @@ module txs_out_buf #(
   logic [4:0]                   count_down;
   logic                         output_load;
   logic                         output_clk;
+  logic                         store_load;
+  logic                         control_load;
+  logic                         control_clk;
 
   assign out_valid = holding & port_rst_n;
   assign credit_return = holding & rst_n & out_ready;
@@ -50,11 +53,17 @@ module txs_out_buf #(
   assign count_up = store_write ? count + 5'd1 : count;
   assign count_down = store_write ? count : count - 5'd1;
 
+  // Open the store's clocks only where a result can go into the store, and
+  // the pointers' clock only where they can move. Both enables leave the late
+  // ready out and so cover a bypass beside a held result as well.
+  assign store_load = in_valid & (holding | (count != 5'd0));
+  assign control_load = ~rst_n | store_load | (count != 5'd0);
+
   // Write every arriving result at the tail
   for (genvar i = 0; i < STORE; i++) begin : g_store
     txs_clock_gate u_gate (
       .clk       (clk),
-      .enable    (in_valid & write_slot[i]),
+      .enable    (store_load & write_slot[i]),
       .scan_en   (scan_en),
       .gated_clk (store_clk[i])
     );
@@ -76,13 +85,19 @@ module txs_out_buf #(
     end
   end
 
-  // Move the pointers and the output valid
-  always_ff @(posedge clk) begin
+  // Move the pointers
+  txs_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_load),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       write_slot <= STORE'(1);
       read_slot <= STORE'(1);
       count <= '0;
-      holding <= 1'b0;
     end else begin
       if (store_write) begin
         write_slot <= {write_slot[STORE-2:0], write_slot[STORE-1]};
@@ -95,9 +110,15 @@ module txs_out_buf #(
       end else begin
         count <= count_up;
       end
-      if (output_free) begin
-        holding <= output_load;
-      end
+    end
+  end
+
+  // Move the output valid
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holding <= 1'b0;
+    end else if (output_free) begin
+      holding <= output_load;
     end
   end
 
