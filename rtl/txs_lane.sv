@@ -53,15 +53,18 @@ module txs_lane #(
   logic signed [23:0]             total_cb;
   logic signed [23:0]             total_cr;
 
+  // Run the lane while it is active and in reset
   txs_clock_gate u_gate (
     .clk       (clk),
-    .enable    (active),
+    .enable    (active | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (lane_clk)
   );
 
-  // Register the tap selects
-  always_ff @(posedge clk) begin
+  // Register the tap selects. The load bits run on the lane clock as well,
+  // because a select comes only in an active cycle that keeps the lane
+  // active in the next one, so the lane stops only with the bits at 0.
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       tap_load <= '0;
     end else begin
