@@ -53,17 +53,19 @@ module txs_lane #(
   logic signed [23:0]             total_cb;
   logic signed [23:0]             total_cr;
 
-  // Run the lane while it is active and in reset
+  // Run the lane while it is active or a tap load bit is set. A select comes
+  // only in an active cycle that keeps the lane active in the next one, so
+  // the load bits are 0 whenever the lane stops. The gate opens for a set bit
+  // so that a reset clears what power-up or scan left in them, without
+  // clocking every lane flop through the whole reset.
   txs_clock_gate u_gate (
     .clk       (clk),
-    .enable    (active | ~rst_n),
+    .enable    (active | (tap_load != 4'd0)),
     .scan_en   (scan_en),
     .gated_clk (lane_clk)
   );
 
-  // Register the tap selects. The load bits run on the lane clock as well,
-  // because a select comes only in an active cycle that keeps the lane
-  // active in the next one, so the lane stops only with the bits at 0.
+  // Register the tap selects
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       tap_load <= '0;
