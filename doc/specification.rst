@@ -747,8 +747,9 @@ gates of the ready and valid ports from the reset pins and holds the logic out
 of reset, since scan shift loads every flop through its scan input. There are 32 chains
 (``scan_in[i]`` to ``scan_out[i]``): chains 0 to 29 on ``core_clk`` and 30 to
 31 on ``ring_clk``, each of at most 600 flops. Clock gates sit on every
-pipeline stage, window file entry, lane and ring group, with their test enable
-on ``scan_en``.
+pipeline stage, window file entry, lane and ring group, on the write data of
+each bank channel and on the control registers of the fetch, the fill control
+and the result buffer, with their test enable on ``scan_en``.
 
 Floorplan
 =========
