@@ -54,12 +54,13 @@ module txs_out_buf #(
   assign count_down = store_write ? count : count - 5'd1;
 
   // Open the store's clocks only where a result can go into the store, and
-  // the pointers' clock only where they can move. Both enables leave the late
-  // ready out and so cover a bypass beside a held result as well.
+  // the pointers' clock only where they can move. Both enables are taken
+  // from flops, without the late ready, so they also open for a result that
+  // bypasses the store beside a held one.
   assign store_load = in_valid & (holding | (count != 5'd0));
   assign control_load = ~rst_n | store_load | (count != 5'd0);
 
-  // Write every arriving result at the tail
+  // Write an arriving result at the tail
   for (genvar i = 0; i < STORE; i++) begin : g_store
     txs_clock_gate u_gate (
       .clk       (clk),
