@@ -41,8 +41,9 @@ build/own/figures_CORNER.spef. The figures are:
 - the spare cells by kind, and each unit's farthest cell from a free spare
   of each kind (scripts/spare_figures.py, in a session of its own)
 - the buffers and inverters that the flow added, by kind: the scan enable
-  and reset trees (named TREE_LEVEL_N), the clock trees (clkbuf_), the port
-  buffers, and the other cells of source TIMING, which repair added
+  and reset trees (named TREE_LEVEL_N), the clock trees (clkbuf_), the hold
+  buffers (holdN, at most 4,000), the port buffers, and the other cells of
+  source TIMING, which repair added
 - each tree of flow/3_2_trees.tcl, found as that stage finds it: its sinks,
   levels and cells by master, the repair cells on it and its cells sized to
   a master outside the tree's lists (limit none of either), its largest
@@ -111,7 +112,7 @@ def read_figures(path, corner, placed):
         "port_path": r"port_path (\d) (\S+) (\S+)$",
         "window": r"window" + r" (\d+)" * 4 + r" ([\d.]+)" * 4 + r" (\d+)" * 6 + "$",
         "window_class": r"window_class (\w+) (\d+) (\d+)$",
-        "buffers": r"buffers (\d+) (\d+) (\d+) (\d+)$",
+        "buffers": r"buffers (\d+) (\d+) (\d+) (\d+) (\d+)$",
         "tree": r"tree (\w+)" + r" (\d+)" * 7 + r" ([\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+|none) (-?[\d.]+|none)$",
         "tree_masters": r"tree_masters (\w+)((?: \w+ \d+)*)$",
     }
@@ -332,12 +333,15 @@ def add_window_classes(row, slow, unit):
 
 TREES = ("scan_en_tree", "core_reset_tree", "ring_reset_tree")
 SLEW_LIMIT = 320.0
+# Hold buffers, named hold<N> by the repair, at most about half of release 1.1's 7,923
+HOLD_BUFFER_LIMIT = 4000
 
 
 def add_trees(row, slow, fast):
-    tree, clock, repair, port = (int(v) for v in slow["buffers"])
-    row("buffers added: trees / clock / repair / ports", "%d / %d / %d / %d" % (tree, clock, repair, port), "", "",
-        None)
+    tree, clock, hold, repair, port = (int(v) for v in slow["buffers"])
+    row("buffers added: trees / clock / hold / other repair / ports",
+        "%d / %d / %d / %d / %d" % (tree, clock, hold, repair, port), "", "", None)
+    row("hold buffers", "%d" % hold, "", "<= %d" % HOLD_BUFFER_LIMIT, hold <= HOLD_BUFFER_LIMIT)
     for name in TREES:
         sinks, inverted, levels, buffers, foreign, resized, fanout, slew_ss, settle_ss, earliest_ss, setup, hold = \
             slow["tree"][name]

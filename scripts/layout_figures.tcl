@@ -492,7 +492,7 @@ for {set port 0} {$port < 6} {incr port} {
 # ---- Scan enable and reset trees: begin ----
 
 # Count the buffers and inverters that the flow added, by kind
-set kinds [dict create tree 0 clock 0 repair 0 port 0]
+set kinds [dict create tree 0 clock 0 hold 0 repair 0 port 0]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![buffer_cell $inst] || [string match $spare_prefix* $name]} continue
@@ -502,6 +502,8 @@ foreach inst [$block getInsts] {
         dict incr kinds clock
     } elseif {[regexp {^port_buffer_\d+$} $name]} {
         dict incr kinds port
+    } elseif {[regexp {^hold\d+$} $name]} {
+        dict incr kinds hold
     } elseif {[$inst getSourceType] eq "TIMING"} {
         dict incr kinds repair
     }
