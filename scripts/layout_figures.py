@@ -333,7 +333,8 @@ def add_window_classes(row, slow, unit):
 
 TREES = ("scan_en_tree", "core_reset_tree", "ring_reset_tree")
 SLEW_LIMIT = 320.0
-# Hold buffers, named hold<N> by the repair, at most about half of release 1.1's 7,923
+# Hold buffers, named hold<N> by the repair. The limit was seen to fail on the
+# layout of release 1.1, which holds 7,230 of them.
 HOLD_BUFFER_LIMIT = 4000
 
 
