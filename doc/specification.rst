@@ -751,6 +751,20 @@ pipeline stage, window file entry, lane and ring group, on the write data of
 each bank channel and on the control registers of the fetch, the fill control
 and the result buffer, with their test enable on ``scan_en``.
 
+The chains are stitched twice. Placement stitches them by location, and
+the clock tree stage stitches them again by the leaf clock net on each
+flop's clock pin: the leaf groups are walked in vertical stripes, up and
+down in turn, and each chain takes the next 567 or so flops of the walk.
+Between two flops of one leaf the skew is a few ps, so a shift path needs a
+hold buffer only where the chain steps from one leaf to the next.
+
+``scan_en`` and the logic resets (the outputs of the two reset
+synchronizers) are buffer trees of their own, built after global placement
+and kept from timing repair: clusters of at most 24 sinks within 20 um,
+twelve buffers to a cluster above them. ``scan_en`` must settle at every
+scan flop and clock gate before the clock edge, which the shift views give
+as its setup arc against each clock.
+
 Floorplan
 =========
 
@@ -853,9 +867,24 @@ the run records.
 Clocks
 ------
 
-One ``core_clk`` tree serves the flops, the clock gates and the SRAMs' clock
-gates in the bank channels; each SRAM's clock pin is a sink behind its
-channel's gate, balanced with the other gated sinks. The roots of the trees
+One ``core_clk`` tree serves the flops and the clock gates. The clock gates
+are ICGx4 cells in the layout (ICGx1 in the RTL), so that each drives its
+leaf buffers itself, one tree level less than behind an x1 gate. A leaf
+buffer drives up to 40 clock pins.
+
+The SRAMs are not balanced with the flops. The SRAM wants 50 ps of hold on
+every input, which the channel's address and write data registers, clocked
+together with it, meet only with hold buffers, about four on each of the
+876 inputs of the twelve banks. Each SRAM's clock gate is therefore left off
+the tree while it is built and then hung on the clock net of the earliest of
+the clock gates over its address and write data registers, and it drives
+the SRAM's clock pin directly. The SRAM clock so leads its input registers
+by their leaf buffer and more (about 20 ps at FF, 30 ps at SS), the inputs
+meet hold without buffers, and the read path from the SRAM to the channel's
+read data registers gains the same time. The skew that the layout figures
+measure counts this lead.
+
+The roots of the trees
 (the clock nets at the pins, at each gate's output and at the top buffer) are
 routed with double spacing on every layer. Their width stays at the minimum,
 because the width tables of M5 and M6 allow no width between the minimum and
