@@ -878,10 +878,11 @@ together with it, meet only with hold buffers, about four on each of the
 876 inputs of the twelve banks. Each SRAM's clock gate is therefore left off
 the tree while it is built and then hung on the clock net of the earliest of
 the clock gates over its address and write data registers, and it drives
-the SRAM's clock pin directly. The SRAM clock so leads its input registers
-by their leaf buffer and more (about 20 ps at FF, 30 ps at SS), the inputs
-meet hold without buffers, and the read path from the SRAM to the channel's
-read data registers gains the same time. The skew that the layout figures
+the SRAM's clock pin directly. The SRAM clock so leads the registers
+of that gate by their leaf buffer, and the others by a few ps (5 to 15 ps at
+FF on a trial layout of this flow), the inputs need almost no hold buffers,
+and the read path from the SRAM to the channel's read data registers gains
+the same time. The skew that the layout figures
 measure counts this lead.
 
 The roots of the trees
