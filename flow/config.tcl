@@ -147,7 +147,10 @@ set setup_margin 5
 # 25 um of wire at 0.17 fF/um loads its buffer with about 28 fF, which a BUFx8
 # drives at SS with a slew of about 50 ps and a BUFx4 with about 90 ps. Each
 # buffer starts at the smallest master and is sized up while a load's slew at
-# SS exceeds tree_slew, well inside the kit's limit of 320 ps. On the placed
+# SS exceeds tree_slew, well inside the kit's limit of 320 ps. At 150 ps the
+# leaves are BUFx4: against a limit of 80 ps, which made them BUFx8, the
+# trees take 83 um2 less and scan_en settles in about 440 ps at SS in place
+# of 340, still a small share of the 10 ns shift cycle. On the placed
 # layout, upper fanouts of 8 to 16 gave settle times within 30 ps of each
 # other, and 4 was slower by one level.
 set reset_sync_module txs_reset_sync
@@ -156,7 +159,7 @@ set tree_inverters {INVx4_ASAP7_75t_L INVx8_ASAP7_75t_L INVx11_ASAP7_75t_L}
 set tree_fanout 24
 set tree_leaf_span 20.0
 set tree_upper_fanout 12
-set tree_slew 80
+set tree_slew 150
 
 # Clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
