@@ -19,7 +19,7 @@ export THREADS
 PYTHON_EXE ?= python3
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn scan spares global-place trees place cts route eco final gds views picture flowcheck check early test \
+.PHONY: synth floorplan pdn scan spares global-place trees place cts route eco recover final gds views picture flowcheck check early test \
     signoff tool-versions clean FORCE
 
 synth: $(BUILD)/1_synth.v
@@ -33,6 +33,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/7_eco.odb
+recover: $(BUILD)/7_1_recover.odb
 gds: $(BUILD)/6_final.gds
 views: $(BUILD)/views/$(DESIGN).lef
 picture: doc/layout.png
@@ -125,6 +126,14 @@ $(BUILD)/7_eco.stamp: $(BUILD)/5_route.odb FORCE
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.stamp
 	$(LAYOUT) flow/7_eco.tcl 2>&1 | tee $(BUILD)/7_eco.log
 
+# Power and area recovery on the changed database: threshold swaps,
+# downsizing and the removal of repair buffers that the slack no longer needs
+$(BUILD)/7_1_recover.stamp: $(BUILD)/7_eco.odb FORCE
+	$(call stamp,$@,$(BUILD)/7_eco.odb flow/7_1_recover.tcl $(FLOW_COMMON))
+
+$(BUILD)/7_1_recover.odb: $(BUILD)/7_1_recover.stamp
+	$(LAYOUT) flow/7_1_recover.tcl 2>&1 | tee $(BUILD)/7_1_recover.log
+
 # Stage reports: one layout session for each mode and corner, from the
 # extracted wires. The final stage keeps the SPEF of each corner.
 REPORT_SESSIONS = func:slow:SS func:fast:FF shift:slow:SS shift:fast:FF
@@ -142,9 +151,11 @@ done
 endef
 
 # Final stage: fill, checks, netlists, constraints and the final timing.
-# ECO=0 builds it straight from the routed database.
+# ECO=0 builds it straight from the routed database, RECOVER=0 from the
+# engineering change without the recovery.
 ECO ?= 1
-FINAL_INPUT = $(if $(filter 1,$(ECO)),7_eco,5_route)
+RECOVER ?= 1
+FINAL_INPUT = $(if $(filter 1,$(ECO)),$(if $(filter 1,$(RECOVER)),7_1_recover,7_eco),5_route)
 $(BUILD)/6_final.stamp: $(BUILD)/$(FINAL_INPUT).odb FORCE
 	$(call stamp,$@,$(BUILD)/$(FINAL_INPUT).odb flow/6_final.tcl flow/report.tcl $(FLOW_COMMON) $(SHIFT_SDC),input=$(FINAL_INPUT))
 

@@ -79,7 +79,7 @@ def last_netlist(build, work):
     final = os.path.join(build, "6_final.v")
     routed = os.path.join(build, "5_route.odb")
     if os.path.isfile(final):
-        for earlier in (routed, os.path.join(build, "7_eco.odb")):
+        for earlier in (routed, os.path.join(build, "7_eco.odb"), os.path.join(build, "7_1_recover.odb")):
             if os.path.isfile(earlier) and os.path.getmtime(final) < os.path.getmtime(earlier):
                 fail(f"{final} is older than {earlier}; rebuild the final stage")
         return final
