@@ -151,10 +151,12 @@ done
 endef
 
 # Final stage: fill, checks, netlists, constraints and the final timing.
-# ECO=0 builds it straight from the routed database, RECOVER=0 from the
-# engineering change without the recovery.
+# ECO=0 builds it straight from the routed database. RECOVER=1 builds it from
+# the recovery stage, which is left out of the release: timed with both
+# corners loaded, its changed cells read 12 ps of setup slack at SS where the
+# final stage's session of that corner alone reads none.
 ECO ?= 1
-RECOVER ?= 1
+RECOVER ?= 0
 FINAL_INPUT = $(if $(filter 1,$(ECO)),$(if $(filter 1,$(RECOVER)),7_1_recover,7_eco),5_route)
 $(BUILD)/6_final.stamp: $(BUILD)/$(FINAL_INPUT).odb FORCE
 	$(call stamp,$@,$(BUILD)/$(FINAL_INPUT).odb flow/6_final.tcl flow/report.tcl $(FLOW_COMMON) $(SHIFT_SDC),input=$(FINAL_INPUT))

@@ -11,6 +11,17 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# Swap the synthesized cells that have no A to Y arc in the fast library for
+# their LVT twins, so that the stages that time both corners see their paths
+set twins 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $untimed_fast_cells} continue
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_R$} $master _L]]
+    incr twins
+}
+puts "floorplan: $twins cells without a fast A to Y arc swapped for their LVT twins"
+
 # Measure the synthesized cells and the SRAMs
 set cell_area 0.0
 set macros {}

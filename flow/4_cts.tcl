@@ -33,7 +33,7 @@ proc input_gates {sram} {
     set gates {}
     foreach pin {{addr_in[0]} {wd_in[0]}} {
         set inst [net_driver [[$sram findITerm $pin] getNet]]
-        while {$inst ne "NULL" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        while {$inst ne "NULL" && [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
             set inst [net_driver [[$inst findITerm A] getNet]]
         }
         if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} { error "cts: no register drives $pin of [$sram getName]" }
@@ -104,7 +104,7 @@ proc chain_loads {net} {
             set master [[$inst getMaster] getName]
             if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend found $iterm
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
                 }
@@ -224,7 +224,7 @@ set new_chains [concat [order_by_leaf $core_flops $scan_chains_core] [order_by_l
 # stay.
 proc dead_buffer {inst} {
     global spare_prefix
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} { return 0 }
+    if {![regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} { return 0 }
     if {[string match port_buffer_* [$inst getName]] || [string match $spare_prefix* [$inst getName]]} { return 0 }
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue

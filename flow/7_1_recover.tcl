@@ -315,7 +315,9 @@ foreach entry [by_slack $candidates] {
     if {$setup < $setup_floor} break
     set master [get_property $cell ref_name]
     foreach flavour [expr {[string match *_SL $master] ? {R L} : {R}}] {
-        change_cell $cell [regsub {_(SL|L)$} $master _$flavour]
+        set target [regsub {_(SL|L)$} $master _$flavour]
+        if {[get_property [lindex [get_lib_cells */$target] 0] dont_use]} continue
+        change_cell $cell $target
         if {[keeps_slack $pins $setup $hold]} { incr swapped; break }
         replace_cell $cell $master
     }

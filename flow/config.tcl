@@ -129,7 +129,11 @@ set spare_reach 25.0
 
 # Placement
 set place_density 0.70
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* DFFLQ* DHLx* DLLx*}
+# The fast RVT library has no A to Y arc for these four, so in a session with
+# both corners their paths from A go untimed at either corner. The floorplan
+# swaps the synthesized ones for LVT, and repair and recovery keep them out.
+set untimed_fast_cells {XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R}
+set dont_use_cells [concat {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* DFFLQ* DHLx* DLLx*} $untimed_fast_cells]
 # The hold buffers are fractional cells, but few enough to free
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set max_fanout 24
