@@ -129,3 +129,19 @@ modes and every corner; the layout figures are the sign-off's where it ran.
      - not reported
      - 0 (rule check)
      - 13,972 (no cell added)
+   * - ``r15`` clock tree, hold repair and power trials on the 1.1 placement and on trial 1.2 layouts
+     - final stage and the sign-off's power check alone, trial by trial
+     - +17.1 (``exp``, stage reports)
+     - 0
+     - +6.2 (``exp``, stage reports)
+     - not reported
+     - 0 (router)
+     - 13,552 (``exp``, design area less SRAMs and taps)
+   * - ``r16`` 1.2 layout, whole sign-off with the figures recorded
+     - final, GDS, views, sign-off (FAIL: power goal), own checks, metal-only change
+     - +20.7
+     - 0
+     - +3.7
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,510
