@@ -138,7 +138,7 @@ modes and every corner; the layout figures are the sign-off's where it ran.
      - 0 (router)
      - 13,552 (``exp``, design area less SRAMs and taps)
    * - ``r16`` 1.2 layout, whole sign-off with the figures recorded
-     - final, GDS, views, sign-off (FAIL: power goal), own checks, metal-only change
+     - final, GDS, views, sign-off (FAIL: power goal), own checks, metal-only change and its sign-off (record not renewed)
      - +20.7
      - 0
      - +3.7

@@ -94,13 +94,34 @@ Metal-only change
 
 ``make spare-eco`` laid the rehearsed change onto this layout: 23 nets
 touched and routed again, and the router changed no other net. Its whole
-sign-off (``make spare-eco-signoff``) followed; its result is in the runs
-table.
+sign-off (``make spare-eco-signoff``, ``-j 6``) followed:
+
+::
+
+    FAIL  record       17 of 20 items passed, 0 s
+    SIGNOFF FAIL txs_sampler_eco (not signed off): 28 passed; failed: record; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+The frozen check found no change to the base layers, pins, pin order,
+outline or clock tree, and 23 nets rerouted, the 23 that the change
+touched. Every other check passed but two. The power goal is open, as on
+the released layout (57.896 mW), and the record check compared the change's
+figures with those recorded for the change on release 1.1 (cell area 13,509
+against 13,972 um2, synthesized cells 71,230 against 73,444, wire 633,339
+against 620,420 um). The change's figures were not recorded, which takes a
+whole run with ``--record``.
+
+The sign-off's own clock figures on this run put the ``core_clk`` skew at
+39.2 ps and the port register skew at 14.9 ps, where the layout figures'
+measure, which adds the derates on both sides and the SRAM clocks, gives
+79.5 ps.
 
 What was not run
 ================
 
-``make signoff`` from a clean checkout of the release commit, and the
-release run, which cannot pass while a goal is open. The views were made
+``make signoff`` from a clean checkout of the release commit, the release
+run, which cannot pass while a goal is open, and a recording run of the
+metal-only change's sign-off. A fresh clone ran the flow to routing with
+the flow gate and the floorplan and scan check (6 minutes on three cores),
+and then the test command of CI. The views were made
 again from this layout, but the integration figures that derive from them
 were refreshed by reading the views, not by a run of their own.
