@@ -270,8 +270,8 @@ early: $(BUILD)/3_place.odb
 test:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --only lock,design,bench,coverage,mutants
 	$(MAKE) bench-lanes
-	$(MAKE) route
-	$(MAKE) flowcheck
+	$(MAKE) eco
+	$(MAKE) flowcheck CHECK_STAGE=7_eco
 	$(MAKE) early
 	$(MAKE) check
 	@$(MAKE) -q equiv >/dev/null 2>&1; if [ $$? -eq 2 ]; then echo "test: no equiv target, equivalence not run"; \
