@@ -121,7 +121,10 @@ What was not run
 ``make signoff`` from a clean checkout of the release commit, the release
 run, which cannot pass while a goal is open, and a recording run of the
 metal-only change's sign-off. A fresh clone ran the flow to routing with
-the flow gate and the floorplan and scan check (6 minutes on three cores),
-and then the test command of CI. The views were made
+the flow gate and the floorplan and scan check (6 minutes on three cores).
+The flow gate on the routed database found hold 0.4 ps short at FF, which
+the change stage repairs, so the test command now runs the change stage and
+gates its layout; ``.ci/run`` then passed in a fresh clone of commit
+``a5eb40d`` with an empty home folder in 17 minutes. The views were made
 again from this layout, but the integration figures that derive from them
 were refreshed by reading the views, not by a run of their own.
