@@ -201,6 +201,15 @@ of word ``m - 1``, all of word ``m`` and the first sample of word ``m + 1``.
 Words ``m - 1`` and ``m + 1`` of a row lie in one bank, so the luma carry
 below supplies column 0. A chroma window row is one chroma bank.
 
+A luma bank skips the SRAM for a read of the word that its read data
+register already holds: the bank's last access was a read of the same
+address, and no write has come since the last core reset or that read. The
+register then keeps its word, so the read data at the crossbar is the same
+as with a memory read and only the SRAM's clock stays still. Neighbouring
+requests share most luma words, and on the workload run this halves the
+luma banks' SRAM cycles. The chroma banks read a new word for nearly every
+request and always use the SRAM.
+
 Luma carry
 ----------
 

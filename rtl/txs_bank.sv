@@ -1,5 +1,7 @@
 // Memory bank channel
-module txs_bank (
+module txs_bank #(
+  parameter bit REUSE_READ = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -21,13 +23,35 @@ module txs_bank (
   logic        output_clk;
   logic [63:0] ram_data;
 
+  logic        ram_access;
+
+  // Skip the memory for a read of the word that the output register holds.
+  // The address register keeps the last access's address, and a write ends the reuse.
+  if (REUSE_READ) begin : g_reuse
+    logic word_held;
+    logic same_word;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        word_held <= 1'b0;
+      end else if (access) begin
+        word_held <= ~write;
+      end
+    end
+
+    assign same_word  = word_held & ~write & (address == address_q);
+    assign ram_access = access & ~same_word;
+  end else begin : g_no_reuse
+    assign ram_access = access;
+  end
+
   // Track the access and a finished read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_q  <= 1'b0;
       read_done <= 1'b0;
     end else begin
-      access_q  <= access;
+      access_q  <= ram_access;
       read_done <= access_q & ~write_q;
     end
   end

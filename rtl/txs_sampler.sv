@@ -265,7 +265,9 @@ module txs_sampler #(
 
   // Read the luma banks
   for (genvar b = 0; b < 8; b++) begin : g_luma_bank
-    txs_bank u_bank (
+    txs_bank #(
+      .REUSE_READ (1'b1)
+    ) u_bank (
       .clk        (core_clk),
       .rst_n      (core_reset_n),
       .scan_en    (scan_en),
