@@ -214,7 +214,7 @@ diff -ruN a/rtl/txs_sampler.sv b/rtl/txs_sampler.sv
    logic                   lanes_done;
    logic                   lanes_done_set;
    logic                   credit_return;
-@@ -403,7 +404,8 @@
+@@ -405,7 +406,8 @@
      .set_pointer        (set_pointer),
      .cfg_coef           (cfg_coef),
      .cfg_gain           (cfg_gain),
@@ -224,7 +224,7 @@ diff -ruN a/rtl/txs_sampler.sv b/rtl/txs_sampler.sv
    );
  
    // Fetch chroma, filter and return results
-@@ -443,6 +445,7 @@
+@@ -445,6 +447,7 @@
      .inv_slot          (inv_slot),
      .cfg_coef          (cfg_coef),
      .cfg_gain          (cfg_gain),
