@@ -9,6 +9,26 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# Time setup in the functional mode, with the test controls held at 0 as
+# the final reports and sign-off hold them, because some cells take slower
+# arcs under those constants. Time hold with the test controls free, so that
+# the scan paths keep their hold buffers.
+proc test_controls {state} {
+    if {$state eq "held"} {
+        set_case_analysis 0 [get_ports {scan_en test_mode}]
+    } else {
+        unset_case_analysis [get_ports {scan_en test_mode}]
+    }
+}
+
+proc worst_setup_hold {} {
+    test_controls held
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    test_controls free
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    return [list $setup $hold]
+}
+
 # Time both corners on extracted wires, with the constraints read again on
 # them as in the change stage
 proc time_extracted {spef} {
@@ -20,8 +40,7 @@ proc time_extracted {spef} {
     set_propagated_clock [all_clocks]
     read_spef $spef
     file delete $spef
-    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    lassign [worst_setup_hold] setup hold
     puts [format "recover: extracted setup %.1f ps, hold %.1f ps" $setup $hold]
     return [list $setup $hold]
 }
@@ -44,9 +63,9 @@ proc leakage_mw {corner} {
     return [expr {([lindex $power 2] - [lindex $power 18]) * 1e3}]
 }
 
+# Print a step's changes, area, leakage and worst slacks
 proc report_step {step changed} {
-    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    lassign [worst_setup_hold] setup hold
     set cells [llength [get_cells -quiet *]]
     puts [format "recover: %-12s %6d changed, %6d cells, area %.1f um2, leakage %.3f mW SS %.4f mW FF, setup %.1f ps, hold %.1f ps" \
         $step $changed $cells [cell_area] [leakage_mw slow] [leakage_mw fast] $setup $hold]
@@ -76,18 +95,36 @@ proc snapshot {} {
 lassign [snapshot] cells_before nets_before
 global_route -start_incremental
 
-# Leave alone the clock network, the spares, the cells kept from repair and
-# the physical cells
-set clock_cells {}
+# Leave alone the clock network, the buffer trees of the test controls, the
+# spares, the cells kept from repair and the physical cells. The functional
+# mode holds the test controls constant, so the slew of their trees does not
+# show there; a run that downsized them left 2,125 scan enable pins over the
+# slew limit at SS.
+set kept_cells {}
 foreach net [sta::find_all_clk_nets] {
     foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
-        dict set clock_cells [get_full_name [get_cells -of_objects $pin]] 1
+        dict set kept_cells [get_full_name [get_cells -of_objects $pin]] 1
     }
 }
+set nets [get_nets -of_objects [get_ports {scan_en test_mode}]]
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            set cell [get_cells -of_objects $load]
+            set name [get_full_name $cell]
+            if {[dict exists $kept_cells $name] || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} continue
+            dict set kept_cells $name 1
+            lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+        }
+    }
+    set nets $next
+}
+puts "recover: [dict size $kept_cells] cells of the clock network and the test controls' trees kept"
 proc changeable {cell} {
-    global clock_cells spare_prefix
+    global kept_cells spare_prefix
     set name [get_full_name $cell]
-    if {[dict exists $clock_cells $name] || [string match $spare_prefix* $name]} { return 0 }
+    if {[dict exists $kept_cells $name] || [string match $spare_prefix* $name]} { return 0 }
     set inst [sta::sta_to_db_inst $cell]
     if {[$inst isDoNotTouch] || [[$inst getMaster] getType] ne "CORE"} { return 0 }
     return [expr {[get_property $cell liberty_cell] ne ""}]
@@ -143,12 +180,13 @@ proc keeps_slack {pins setup_before hold_before} {
     return [expr {$setup >= min($setup_before, $setup_floor) && $hold >= min($hold_before, $hold_floor)}]
 }
 
-# Keep the slew of a changed net within the worst that the design has
+# Keep the slew at the pins of a changed net within the worst that the
+# design has
 set slew_bound [expr {[sta::max_slew_check_limit] - [sta::max_slew_check_slack]}]
 proc keeps_slew {pins} {
     global slew_bound
     foreach pin $pins {
-        if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > $slew_bound} { return 0 }
+        if {[get_property $pin slew_max] > $slew_bound} { return 0 }
     }
     return 1
 }
@@ -278,6 +316,7 @@ proc smaller_masters {master} {
     return $found
 }
 
+test_controls held
 set candidates {}
 foreach cell [get_cells *] {
     if {[changeable $cell] && ![string match hold* [get_full_name $cell]] && [llength [smaller_masters [get_property $cell ref_name]]]} {
@@ -301,6 +340,7 @@ foreach entry [by_slack $candidates] {
 }
 set taken [take_back max $eco_setup_margin]
 report_step downsize [expr {$resized - $taken}]
+test_controls held
 
 # Swap thresholds, SLVT to RVT or LVT and LVT to RVT, registers too
 set candidates {}
@@ -326,10 +366,11 @@ foreach entry [by_slack $candidates] {
 set taken [take_back max $eco_setup_margin]
 report_step swap [expr {$swapped - $taken}]
 report_vt_mix
+test_controls free
 
-# Take out the repair buffers that the slack no longer needs. A
-# buffer goes, and is put back where slack or slew do not allow it; a hold
-# buffer that must stay shrinks to the smallest delay cell that keeps hold.
+# Take out the repair buffers that the slack no longer needs. A buffer goes,
+# and is put back where slack or slew do not allow it; a hold buffer that
+# must stay shrinks to the smallest delay cell that keeps hold.
 proc removal_pins {cell} {
     set pins {}
     foreach pin [get_pins -of_objects $cell] {
@@ -376,7 +417,7 @@ proc try_removal {cell} {
         foreach load [lindex $record end] { dict set removed_loads $load $name }
         return 1
     }
-    restore_buffer $record
+    if {![restore_buffer $record]} { error "recover: [lindex $record 0] could not be put back" }
     return 0
 }
 
@@ -435,8 +476,8 @@ foreach entry [lsort -real -decreasing -index 1 $hold_buffers] {
 report_step hold_buffers [expr {$removed + $shrunk}]
 
 # Setup and split buffers, the most setup slack first. Only those on short
-# nets go, because the estimate of a long net that loses its repeater was
-# seen to miss by up to 100 ps once routed.
+# nets go, because the estimate of a long net that loses its repeater missed
+# by some 90 ps once the net was routed.
 set setup_buffer_span 15.0
 set removed 0
 set tried 0
@@ -514,13 +555,15 @@ report_step routed 0
 set round 0
 while {($setup < $eco_setup_margin || $hold < $eco_hold_margin) && [incr round] <= 6} {
     global_route -start_incremental
+    test_controls held
     set taken [take_back max $eco_setup_margin]
-    incr taken [take_back min $eco_hold_margin]
     set setup_left [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold_left [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    puts [format "recover: round %d, %d changes taken back, %d buffers restored so far, then setup %.1f ps and hold %.1f ps" $round $taken $restored_count $setup_left $hold_left]
-    if {$hold_left < $eco_hold_margin} { repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves }
     if {$setup_left < $eco_setup_margin} { repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves }
+    test_controls free
+    incr taken [take_back min $eco_hold_margin]
+    set hold_left [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$hold_left < $eco_hold_margin} { repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves }
+    puts [format "recover: round %d, %d changes taken back, %d buffers restored so far, then setup %.1f ps and hold %.1f ps" $round $taken $restored_count $setup_left $hold_left]
     route_changes
     lassign [time_extracted $build_dir/7_1_recover_after.spef] setup hold
     report_step round$round $taken
