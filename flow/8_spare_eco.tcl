@@ -13,6 +13,19 @@ set dbu [$block getDefUnits]
 source $env(ECO_PATCH)
 puts "spare_eco: [llength $eco_gates] gates, [llength $eco_flops] flops and [llength $eco_rewires] rewired pins to place"
 
+# Time the released layout at SS on its own wires, with the test controls at
+# 0 as sign-off holds them, to choose where the change taps an existing signal
+read_spef $env(RELEASED_DIR)/6_final_SS.spef
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+read_spef $env(RELEASED_DIR)/6_final_SS.spef
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Tap a copy of an existing signal only where its setup slack at SS can take
+# the new pin and wire
+set eco_tap_slack 60
+
 # Record every net's pins, to find the nets that the change touches
 proc net_pins {} {
     set pins [dict create]
@@ -190,9 +203,22 @@ foreach gate $eco_gates {
     puts "spare_eco: $name ($kind) takes [$inst getName] at [center $inst], [format %.1f [expr {double([distance [center $inst] [dict get $targets $name]]) / $dbu}]] um from its target"
 }
 
+# Worst setup slack through a net's driver, in ps
+proc tap_slack {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slack_max]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        return [get_property [get_ports [$bterm getName]] slack_max]
+    }
+    error "spare_eco: [$net getName] has no driver"
+}
+
 # Make or find the net that a reference names, next to the pin that it feeds
 proc reference_net {ref near} {
-    global block chosen
+    global block chosen eco_tap_slack
     lassign $ref type what
     switch $type {
         new {
@@ -207,16 +233,28 @@ proc reference_net {ref near} {
             return $net
         }
         old {
+            # Tap the nearest copy of the signal whose setup slack can take
+            # the new pin and wire, or else the copy with the most slack. The
+            # nearest copy alone once loaded a repair inverter on a path with
+            # 23 ps of slack and cost that path 58 ps.
             set best ""
             set best_distance 0
+            set best_slack ""
+            set roomiest ""
+            set roomiest_slack ""
             foreach net_name $what {
                 set net [$block findNet $net_name]
                 if {$net eq "NULL"} { error "spare_eco: no net $net_name" }
+                set slack [tap_slack $net]
+                if {$roomiest eq "" || $slack > $roomiest_slack} { set roomiest $net; set roomiest_slack $slack }
+                if {$slack < $eco_tap_slack} continue
                 foreach iterm [$net getITerms] {
                     set reach [distance [center [$iterm getInst]] $near]
-                    if {$best eq "" || $reach < $best_distance} { set best $net; set best_distance $reach }
+                    if {$best eq "" || $reach < $best_distance} { set best $net; set best_distance $reach; set best_slack $slack }
                 }
             }
+            if {$best eq ""} { set best $roomiest; set best_slack $roomiest_slack }
+            puts [format "spare_eco:   tap [$best getName], setup slack %.1f ps, of [llength $what] copies" $best_slack]
             return $best
         }
     }
@@ -300,6 +338,7 @@ dict for {name pins} $pins_before {
     if {![dict exists $pins_after $name]} { error "spare_eco: net $name was removed" }
 }
 puts "spare_eco: [llength $touched] nets to route again: [join $touched { }]"
+unset_case_analysis [get_ports {scan_en test_mode}]
 foreach name $touched {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
