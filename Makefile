@@ -276,12 +276,14 @@ test:
 	else $(MAKE) equiv; fi
 
 # Everything from a clean checkout to the GDS and the views, then the whole
-# sign-off and the project's own checks
+# sign-off and the project's own checks, and the rehearsed metal-only change
+# with its own sign-off
 signoff:
 	$(MAKE) final gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	@$(MAKE) -q own-checks >/dev/null 2>&1; if [ $$? -eq 2 ]; then echo "signoff: no own-checks target, own checks not run"; \
 	else $(MAKE) own-checks; fi
+	$(MAKE) spare-eco-signoff
 
 tool-versions:
 	@$(TOOL_VERSIONS)
