@@ -145,3 +145,11 @@ modes and every corner; the layout figures are the sign-off's where it ran.
      - 0
      - 0 (router), 0 (deck)
      - 13,510
+   * - ``r17`` 1.2 layout with the luma read reuse and the recovery stage, whole sign-off with the figures recorded
+     - final, GDS, views, sign-off (every check and goal passes), own checks, metal-only change and its sign-off with its figures recorded
+     - +15.8
+     - 0
+     - +0.6
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,413
