@@ -69,6 +69,14 @@ the copy with the most. It took ``net5241`` (118.8 ps), the flow gate
 passed, 23 nets were touched and routed again, and the router changed no
 other net.
 
+Its sign-off (``make spare-eco-signoff`` with ``--record``) found no change
+to the base layers, pins, pin order, outline or clock tree, 23 nets rerouted
+for the 23 touched, and passed every check that ran to its end, the goals
+among them (54.449 mW). Its RTL check's reader was killed for memory
+(``yosys exited with -9``), because the clean checkout's ``make signoff`` had
+been started beside it, so this run is not the change's sign-off; run
+``r18`` runs it alone. Its figures went to ``runs/signoff.csv``.
+
 Sign-off
 ========
 
