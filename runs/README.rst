@@ -153,3 +153,11 @@ modes and every corner; the layout figures are the sign-off's where it ran.
      - 0
      - 0 (router), 0 (deck)
      - 13,413
+   * - ``r18`` release 1.2: ``make signoff`` from clean clones of ``0187455`` and ``f57e3d7``, then the release run
+     - final, GDS, views, sign-off (SIGNOFF PASS), own checks, metal-only change and its sign-off, release run
+     - +15.8
+     - 0
+     - +0.6
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,413
