@@ -437,10 +437,13 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/merge_gds.py
 	    --allow-empty 'fakeram_256x64' --out $@ 2>&1 | tee $(ECO_BUILD)/6_final_gds.log
 
 # Sign-off of the changed layout: the whole run, or the groups that
-# SIGNOFF_FLAGS names (--only ... --out ...)
+# SIGNOFF_FLAGS names (--only ... --out ...). It runs on three cores, since
+# at six its RTL check's reader (about 18 GB) was killed for memory in two
+# of three runs, once with no other job beside it.
+ECO_SIGNOFF_JOBS ?= 3
 .PHONY: spare-eco-signoff
 spare-eco-signoff: $(ECO_BUILD)/6_final.gds $(ECO_SRC)/tests/cases/$(ECO_CHANGE)/exp.hex
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(DESIGN)_eco.toml -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ---- Spare-cell change: end ----
 

@@ -60,6 +60,12 @@ other checks, and on this machine of 47 GB that fits in some runs (the
 first clone's) and not in others. The RTL check of the change passed in the
 first clone's run, on the same change and layout.
 
+The change's sign-off was then run again alone in the second clone at
+three jobs (``signoff run signoff/txs_sampler_eco.toml -j 3``). Its RTL check
+passed (2,198 s into the run), as did every check that had ended when this
+record was written; the run had not finished, so its verdict is not
+recorded here. ``make spare-eco-signoff`` now uses three jobs.
+
 Release run
 ===========
 
