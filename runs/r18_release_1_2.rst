@@ -61,10 +61,16 @@ first clone's) and not in others. The RTL check of the change passed in the
 first clone's run, on the same change and layout.
 
 The change's sign-off was then run again alone in the second clone at
-three jobs (``signoff run signoff/txs_sampler_eco.toml -j 3``). Its RTL check
-passed (2,198 s into the run), as did every check that had ended when this
-record was written; the run had not finished, so its verdict is not
-recorded here. ``make spare-eco-signoff`` now uses three jobs.
+three jobs (``signoff run signoff/txs_sampler_eco.toml -j 3``, 52 minutes)::
+
+    PASS  rtl          7 of 7 items passed, 2198 s
+    PASS  frozen       6 of 6 items passed, 224 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS txs_sampler_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its frozen check found 23 nets rerouted, the 23 that the change touched.
+``make spare-eco-signoff`` now uses three jobs; ``make signoff`` with that
+setting was not run from a clean clone.
 
 Release run
 ===========
