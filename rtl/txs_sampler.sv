@@ -1,6 +1,10 @@
 // Perdita-TXS chroma upsampling sampler
 module txs_sampler #(
+`ifdef TXS_LANES
+  parameter int LANES = `TXS_LANES
+`else
   parameter int LANES = 8
+`endif
 ) (
   input  logic                  core_clk,
   input  logic                  core_rst_n,

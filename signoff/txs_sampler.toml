@@ -83,8 +83,12 @@ built = "$layout/views/txs_sampler.lef"
 
 # Functional and shift timing views at both corners, paired by name
 [[rebuilt]]
-committed = "views/txs_sampler_*.lib"
-built = "$layout/views/txs_sampler_*.lib"
+committed = "views/txs_sampler_[SF][SF].lib"
+built = "$layout/views/txs_sampler_[SF][SF].lib"
+
+[[rebuilt]]
+committed = "views/txs_sampler_shift_*.lib"
+built = "$layout/views/txs_sampler_shift_*.lib"
 
 [[rebuilt]]
 committed = "views/txs_sampler.sdc"

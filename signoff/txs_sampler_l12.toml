@@ -1,0 +1,95 @@
+# Perdita-TXS sampler at 12 lanes, implementation settings
+include = "signoff/txs_sampler_l12.limits.toml"
+design = "design_l12.json"
+patience = 3
+
+[vars]
+layout = "build/txs_sampler_l12"
+
+[files]
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/txs_sampler_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txs_sampler_shift.sdc"]
+
+# Every port in both modes: driver, load, and at least 40% of the period
+# outside, which covers the scan ports in both modes and the functional ports
+# at the scan clock; the locked budgets bind the functional ports in func
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3.0
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# SRAM: the kit's macro with the project's read-before-write model
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode takes the resets straight from the pins during scan shift"
+
+# Commit handshake and the core's reset state
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_ring.commit_request", "u_cfg_core.commit_acknowledge", "u_core_reset_sync.g_logic.stage3"]
+reason = "the commit request, its acknowledge and the core's reset state each cross through a two-flop synchronizer"
+
+# Configuration copy
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_ring.shadow"]
+to = ["u_cfg_core.g_set*"]
+reason = "the shadow stays frozen from the commit strobe until the acknowledge has returned, and an active set loads it only on the copy enable that follows the synchronized commit request"
+
+# Reserved request bits
+[[allow]]
+what = "unread_input"
+names = ["req_data[4*]", "req_data[5*]", "req_data[6*]"]
+reason = "bits 63:40 of a request are reserved and ignored, as the specification states"
+
+[power]
+workload = "test=workload"
+
+# Hand-off views kept in the repository, each equal to a fresh make views
+[[rebuilt]]
+committed = "views/txs_sampler_l12.lef"
+built = "$layout/views/txs_sampler_l12.lef"
+
+# Functional and shift timing views at both corners, paired by name
+[[rebuilt]]
+committed = "views/txs_sampler_l12_*.lib"
+built = "$layout/views/txs_sampler_l12_*.lib"
+
+[[rebuilt]]
+committed = "views/txs_sampler_l12.sdc"
+built = "$layout/views/txs_sampler_l12.sdc"
+
+[[rebuilt]]
+committed = "views/txs_sampler_l12.pins"
+built = "$layout/views/txs_sampler_l12.pins"
