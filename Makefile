@@ -2,20 +2,26 @@
 
 include tools/tools.mk
 
+# LANES selects the block: the planned 8 lanes, or the 12-lane derivative,
+# each with its own build folder, sign-off configuration and views
 DESIGN = txs_sampler
 LANES ?= 8
-BUILD = build/$(DESIGN)
+BLOCK = $(if $(filter 8,$(LANES)),$(DESIGN),$(DESIGN)_l$(LANES))
+BUILD = build/$(BLOCK)
+# The RTL and the testbench take the lane count from this define
+LANE_DEFINE = $(if $(filter 8,$(LANES)),,-DTXS_LANES=$(LANES))
 RTL_LIST = rtl/files.f
 FUNC_SDC = constraints/txs_sampler_func.sdc
 SHIFT_SDC = constraints/txs_sampler_shift.sdc
 FLOW_COMMON = flow/config.tcl flow/common.tcl $(FUNC_SDC)
-SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-SIGNOFF_LIMITS = signoff/$(DESIGN).limits.toml
+SIGNOFF_CONFIG = signoff/$(BLOCK).toml
+SIGNOFF_LIMITS = signoff/$(BLOCK).limits.toml
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 export BUILD_DIR = $(BUILD)
 export THREADS
+export LANES
 PYTHON_EXE ?= python3
 .DELETE_ON_ERROR:
 
@@ -35,8 +41,8 @@ route: $(BUILD)/5_route.odb
 eco: $(BUILD)/7_eco.odb
 recover: $(BUILD)/7_1_recover.odb
 gds: $(BUILD)/6_final.gds
-views: $(BUILD)/views/$(DESIGN).lef
-picture: doc/layout.png
+views: $(BUILD)/views/$(BLOCK).lef
+picture: $(PICTURE)
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that
 # hash changes, so a stage reruns where an input's content changed, not where
@@ -183,7 +189,7 @@ ACTIVITY = $(BUILD)/activity/workload.saif
 CORE_PERIOD_PS = $(shell sed -n 's/^set core_period \([0-9.]*\).*/\1/p' $(FUNC_SDC))
 $(ACTIVITY): $(BUILD)/6_final.odb flow/workload_activity.py $(FUNC_SDC) tb/files.f $(wildcard tb/*.sv tb/models/*.sv)
 	$(PIN) python3 flow/workload_activity.py --netlist $(BUILD)/6_final.v --period-ps $(CORE_PERIOD_PS) \
-	    --simulate "$(SIMULATE)" \
+	    --simulate "$(SIMULATE) $(LANE_DEFINE)" \
 	    --cell-models $(SIMULATE_CELL_MODELS) --netlist-options="$(SIMULATE_NETLIST_OPTIONS)" \
 	    --work $(BUILD)/activity --out $@ 2>&1 | tee $(BUILD)/activity.log
 
@@ -193,25 +199,25 @@ $(ACTIVITY): $(BUILD)/6_final.odb flow/workload_activity.py $(FUNC_SDC) tb/files
 VIEWS = $(BUILD)/views
 # The SRAMs' read power that the sign-off adds to their typical Liberty
 SRAM_CHARGE_MW = $(shell sed -n 's/^macro_mw\.fakeram_256x64 = \([0-9.]*\).*/\1/p' $(SIGNOFF_LIMITS))
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(ACTIVITY) $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_LIMITS) \
+$(VIEWS)/$(BLOCK).lef: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(ACTIVITY) $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_LIMITS) \
     flow/views.tcl flow/view_power.py flow/abstract_obstructions.py
 	CORNER=slow ACTIVITY=$(ACTIVITY) $(LAYOUT) flow/views.tcl 2>&1 | tee $(BUILD)/views_slow.log
-	$(PIN) $(PYTHON_EXE) flow/abstract_obstructions.py --lef $(VIEWS)/$(DESIGN).lef --def $(BUILD)/6_final.def
+	$(PIN) $(PYTHON_EXE) flow/abstract_obstructions.py --lef $(VIEWS)/$(BLOCK).lef --def $(BUILD)/6_final.def
 	CORNER=fast ACTIVITY=$(ACTIVITY) $(LAYOUT) flow/views.tcl 2>&1 | tee $(BUILD)/views_fast.log
 	CORNER=slow MODE=shift $(LAYOUT) flow/views.tcl 2>&1 | tee $(BUILD)/views_shift_slow.log
 	CORNER=fast MODE=shift $(LAYOUT) flow/views.tcl 2>&1 | tee $(BUILD)/views_shift_fast.log
 	@for tag in SS FF; do \
-	    $(PIN) python3 flow/view_power.py --lib $(VIEWS)/$(DESIGN)_$$tag.lib --leakage $(VIEWS)/$(DESIGN)_$$tag.leakage.json \
-	        --workload $(VIEWS)/$(DESIGN)_$$tag.workload.json --period-ps $(CORE_PERIOD_PS) \
+	    $(PIN) python3 flow/view_power.py --lib $(VIEWS)/$(BLOCK)_$$tag.lib --leakage $(VIEWS)/$(BLOCK)_$$tag.leakage.json \
+	        --workload $(VIEWS)/$(BLOCK)_$$tag.workload.json --period-ps $(CORE_PERIOD_PS) \
 	        --macro fakeram_256x64 --macro-mw $(SRAM_CHARGE_MW) --netlist $(BUILD)/6_final.v || exit 1; \
-	    $(PIN) python3 flow/view_power.py --lib $(VIEWS)/$(DESIGN)_shift_$$tag.lib \
-	        --leakage $(VIEWS)/$(DESIGN)_shift_$$tag.leakage.json || exit 1; \
+	    $(PIN) python3 flow/view_power.py --lib $(VIEWS)/$(BLOCK)_shift_$$tag.lib \
+	        --leakage $(VIEWS)/$(BLOCK)_shift_$$tag.leakage.json || exit 1; \
 	done
-	ln -f $(BUILD)/6_final.v $(VIEWS)/$(DESIGN).v
-	rm -f $(VIEWS)/$(DESIGN).sdc && cp $(BUILD)/6_final.sdc $(VIEWS)/$(DESIGN).sdc
-	ln -f $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
-	ln -f $(BUILD)/6_final_SS.spef $(VIEWS)/$(DESIGN)_SS.spef
-	ln -f $(BUILD)/6_final_FF.spef $(VIEWS)/$(DESIGN)_FF.spef
+	ln -f $(BUILD)/6_final.v $(VIEWS)/$(BLOCK).v
+	rm -f $(VIEWS)/$(BLOCK).sdc && cp $(BUILD)/6_final.sdc $(VIEWS)/$(BLOCK).sdc
+	ln -f $(BUILD)/6_final.gds $(VIEWS)/$(BLOCK).gds
+	ln -f $(BUILD)/6_final_SS.spef $(VIEWS)/$(BLOCK)_SS.spef
+	ln -f $(BUILD)/6_final_FF.spef $(VIEWS)/$(BLOCK)_FF.spef
 	@for view in $(COMMITTED_VIEWS); do \
 	    case $$view in *.lib) header='/* $(LIB_HEADER) */';; *) header='# $(VIEW_HEADER)';; esac; \
 	    sed -i -e '1{/generated-by/d}' -e '/^# libraries: /d' $(VIEWS)/$$view; \
@@ -221,19 +227,20 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(ACTIVITY) $(
 
 # The views that the repository keeps, checked against a fresh build by the
 # sign-off. make update-views copies a new build of them into views/.
-COMMITTED_VIEWS = $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_FF.lib $(DESIGN)_shift_SS.lib $(DESIGN)_shift_FF.lib \
-    $(DESIGN).sdc $(DESIGN).pins
+COMMITTED_VIEWS = $(BLOCK).lef $(BLOCK)_SS.lib $(BLOCK)_FF.lib $(BLOCK)_shift_SS.lib $(BLOCK)_shift_FF.lib \
+    $(BLOCK).sdc $(BLOCK).pins
 VIEW_HEADER = Generated by make views from the final layout (flow/views.tcl); do not edit
 LIB_HEADER = Generated by make views from the final layout (flow/views.tcl, flow/view_power.py); do not edit
 .PHONY: update-views
-update-views: $(VIEWS)/$(DESIGN).lef
+update-views: $(VIEWS)/$(BLOCK).lef
 	@mkdir -p views
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 	@ls -l views
 
 # Picture of the final layout for the documents: units in their own colours,
 # SRAMs, the window file region, pins and the M7 bands, without wires
-doc/layout.png: $(BUILD)/6_final.odb flow/picture.py
+PICTURE = doc/$(if $(filter 8,$(LANES)),layout,layout_l$(LANES)).png
+$(PICTURE): $(BUILD)/6_final.odb flow/picture.py
 	$(PIN) $(PYTHON_EXE) flow/picture.py --def $(BUILD)/6_final.def $(addprefix --lef ,$(GDS_LEFS)) --out $@ \
 	    2>&1 | tee $(BUILD)/picture.log
 	@test -s $@
@@ -260,11 +267,14 @@ check: $(BUILD)/5_route.odb
 # survivors about 11 GB, and on eight cores both were killed for memory
 # with other jobs beside them, so every run takes SIGNOFF_JOBS cores.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= $(if $(filter 8,$(LANES)),6,3)
 early: $(BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --early $(BUILD)/3_place.def
 
-# The equivalence target joins the test once it is defined
+# The test: the 8-lane block through the recovery stage with its checks and
+# the equivalence proof, then the 12-lane block's function checks and its
+# layout through placement with the early sign-off
+.PHONY: test-l12
 test:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --only lock,design,bench,coverage,mutants
 	$(MAKE) bench-lanes
@@ -272,18 +282,28 @@ test:
 	$(MAKE) flowcheck CHECK_STAGE=7_1_recover
 	$(MAKE) early
 	$(MAKE) check
-	@$(MAKE) -q equiv >/dev/null 2>&1; if [ $$? -eq 2 ]; then echo "test: no equiv target, equivalence not run"; \
-	else $(MAKE) equiv; fi
+	$(MAKE) equiv
+	$(MAKE) test-l12 LANES=12
+
+test-l12:
+	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_FLAGS) --only design,bench,coverage,mutants
+	$(MAKE) place
+	$(MAKE) early
 
 # Everything from a clean checkout to the GDS and the views, then the whole
-# sign-off and the project's own checks, and the rehearsed metal-only change
-# with its own sign-off
+# sign-off and the project's own checks: the 8-lane block with the rehearsed
+# metal-only change and its own sign-off, then the 12-lane block. The
+# sign-offs run one after the other, since each takes most of the memory.
+.PHONY: block-signoff
 signoff:
+	$(MAKE) block-signoff LANES=8
+	$(MAKE) spare-eco-signoff LANES=8
+	$(MAKE) block-signoff LANES=12
+
+block-signoff:
 	$(MAKE) final gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	@$(MAKE) -q own-checks >/dev/null 2>&1; if [ $$? -eq 2 ]; then echo "signoff: no own-checks target, own checks not run"; \
-	else $(MAKE) own-checks; fi
-	$(MAKE) spare-eco-signoff
+	$(MAKE) own-checks
 
 tool-versions:
 	@$(TOOL_VERSIONS)
@@ -293,22 +313,23 @@ clean:
 
 # --- Own checks: scan shift, reset X and layout figures ---
 include tools/own_checks.mk
-OWN_BUILD = build/own
+OWN_BUILD = build/own/$(BLOCK)
 
 .PHONY: scan-sim reset-xcheck layout-figures own-checks
 
+SCAN_CHAIN_LIMIT = $(if $(filter 8,$(LANES)),600,800)
 scan-sim:
 	$(PIN) python3 scripts/scan_shift_sim.py --build $(BUILD) --out $(OWN_BUILD) --layout "$(LAYOUT)" \
-	    --simulate "$(SIMULATE)" --cell-models $(SIMULATE_CELL_MODELS) \
+	    --chain-limit $(SCAN_CHAIN_LIMIT) --simulate "$(SIMULATE) $(LANE_DEFINE)" --cell-models $(SIMULATE_CELL_MODELS) \
 	    --netlist-options="$(SIMULATE_NETLIST_OPTIONS)" --spares '$(SPARES)'
 
 reset-xcheck:
 	$(PIN) python3 scripts/reset_xcheck.py --build $(BUILD) --out $(OWN_BUILD) --layout "$(LAYOUT)" \
-	    --simulate "$(SIMULATE)" --cell-models $(SIMULATE_CELL_MODELS) \
+	    --simulate "$(SIMULATE) $(LANE_DEFINE)" --cell-models $(SIMULATE_CELL_MODELS) \
 	    --netlist-options="$(SIMULATE_NETLIST_OPTIONS)"
 
 layout-figures:
-	$(PIN) python3 scripts/layout_figures.py --build $(BUILD) --out $(OWN_BUILD) --layout "$(LAYOUT)"
+	$(PIN) python3 scripts/layout_figures.py --build $(BUILD) --out $(OWN_BUILD) --layout "$(LAYOUT)" --lanes $(LANES)
 
 # Short testbench runs at 4 and 12 lanes in the four-state simulator. The
 # sign-off's bench runs the planned 8 lanes; its mutant check builds every
@@ -456,7 +477,7 @@ spare-eco-signoff: $(ECO_BUILD)/6_final.gds $(ECO_SRC)/tests/cases/$(ECO_CHANGE)
 # cause of hold buffers. Each layout session loads one corner; the last two
 # time the clock tree stage's database as its own repair saw it.
 TRACE_LAYOUT ?= $(BUILD)
-TRACE_SIGNOFF ?= build/signoff/$(DESIGN)
+TRACE_SIGNOFF ?= build/signoff/$(BLOCK)
 TRACE_OUT ?= build/trace
 TRACE_SKEW_PS ?= 10
 TRACE_SESSIONS = trace_hold:slow trace_clock:slow trace_hold:fast trace_clock:fast trace_hold:slow:4_cts \

@@ -27,9 +27,22 @@ set_case_analysis 0 [get_ports scan_en]
 # Leave the reset synchronizers in the path
 set_case_analysis 0 [get_ports test_mode]
 
-# Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Port drivers and loads. While the layout flow repairs, it sets
+# ::boundary_edge to the slowest edge of the timing views and times the data
+# inputs with that edge in place of the driver, so that the ports keep their
+# margin at every edge that the views allow.
+if {[info exists ::boundary_edge]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {core_clk ring_clk}]
+    set_input_transition $::boundary_edge [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 3.0 [all_outputs]
+
+# Margin inside the port budgets. The layout flow sets ::boundary_margin while
+# it repairs, so that recovery leaves every port path that much slack; sign-off,
+# synthesis and the views read the budgets alone.
+set boundary_margin [expr {[info exists ::boundary_margin] ? $::boundary_margin : 0}]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
@@ -37,31 +50,31 @@ set ring [at_mean_arrival ring_clk]
 
 # Request interface, west
 set request_inputs [get_ports {req_valid req_data[*]}]
-set_input_delay {*}$core -max [expr {0.45 * $core_period}] $request_inputs
+set_input_delay {*}$core -max [expr {0.45 * $core_period + $boundary_margin}] $request_inputs
 set_input_delay {*}$core -min 0 $request_inputs
-set_output_delay {*}$core -max [expr {0.45 * $core_period}] [get_ports req_ready]
+set_output_delay {*}$core -max [expr {0.45 * $core_period + $boundary_margin}] [get_ports req_ready]
 set_output_delay {*}$core -min 0 [get_ports req_ready]
 
 # Result interface, west
-set_input_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports out_ready]
+set_input_delay {*}$core -max [expr {0.40 * $core_period + $boundary_margin}] [get_ports out_ready]
 set_input_delay {*}$core -min 0 [get_ports out_ready]
 set result_outputs [get_ports {out_valid out_data[*] out_tag[*] out_miss}]
-set_output_delay {*}$core -max [expr {0.40 * $core_period}] $result_outputs
+set_output_delay {*}$core -max [expr {0.40 * $core_period + $boundary_margin}] $result_outputs
 set_output_delay {*}$core -min 0 $result_outputs
 
 # Fill interface, north
 set fill_inputs [get_ports {fill_valid fill_data[*] fill_addr[*] fill_cmd[*]}]
-set_input_delay {*}$core -max [expr {0.55 * $core_period}] $fill_inputs
+set_input_delay {*}$core -max [expr {0.55 * $core_period + $boundary_margin}] $fill_inputs
 set_input_delay {*}$core -min 0 $fill_inputs
-set_output_delay {*}$core -max [expr {0.55 * $core_period}] [get_ports fill_ready]
+set_output_delay {*}$core -max [expr {0.55 * $core_period + $boundary_margin}] [get_ports fill_ready]
 set_output_delay {*}$core -min 0 [get_ports fill_ready]
 
 # Configuration ring, south
 set ring_inputs [get_ports {ring_in_data[*] ring_in_shift ring_in_commit}]
-set_input_delay {*}$ring -max [expr {0.50 * $ring_period}] $ring_inputs
+set_input_delay {*}$ring -max [expr {0.50 * $ring_period + $boundary_margin}] $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set ring_outputs [get_ports {ring_out_data[*] ring_out_shift ring_out_commit}]
-set_output_delay {*}$ring -max [expr {0.50 * $ring_period}] $ring_outputs
+set_output_delay {*}$ring -max [expr {0.50 * $ring_period + $boundary_margin}] $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Scan ports, chains 0 to 29 on core_clk and 30 to 31 on ring_clk
@@ -69,15 +82,15 @@ set core_chains {}
 for {set chain 0} {$chain < 30} {incr chain} { lappend core_chains $chain }
 set core_scan_in [get_ports [lmap chain $core_chains { string cat scan_in \[ $chain \] }]]
 set core_scan_out [get_ports [lmap chain $core_chains { string cat scan_out \[ $chain \] }]]
-set_input_delay {*}$core -max [expr {0.50 * $core_period}] $core_scan_in
+set_input_delay {*}$core -max [expr {0.50 * $core_period + $boundary_margin}] $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max [expr {0.50 * $core_period}] $core_scan_out
+set_output_delay {*}$core -max [expr {0.50 * $core_period + $boundary_margin}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set ring_scan_in [get_ports {scan_in[30] scan_in[31]}]
 set ring_scan_out [get_ports {scan_out[30] scan_out[31]}]
-set_input_delay {*}$ring -max [expr {0.50 * $ring_period}] $ring_scan_in
+set_input_delay {*}$ring -max [expr {0.50 * $ring_period + $boundary_margin}] $ring_scan_in
 set_input_delay {*}$ring -min 0 $ring_scan_in
-set_output_delay {*}$ring -max [expr {0.50 * $ring_period}] $ring_scan_out
+set_output_delay {*}$ring -max [expr {0.50 * $ring_period + $boundary_margin}] $ring_scan_out
 set_output_delay {*}$ring -min 0 $ring_scan_out
 
 # Asynchronous resets
@@ -89,11 +102,11 @@ set_output_delay {*}$ring -min 0 $ring_scan_out
 # Give the resets a delay without a clock, so that only the bounds below time them
 set_input_delay 0 [get_ports {core_rst_n ring_rst_n}]
 # Bound core_rst_n to one core period
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay [expr {$core_period - $boundary_margin}] -ignore_clock_latency -from [get_ports core_rst_n]
 # Drop the hold check of core_rst_n
 set_false_path -hold -from [get_ports core_rst_n]
 # Bound ring_rst_n to one ring period
-set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay [expr {$ring_period - $boundary_margin}] -ignore_clock_latency -from [get_ports ring_rst_n]
 # Drop the hold check of ring_rst_n
 set_false_path -hold -from [get_ports ring_rst_n]
 

@@ -25,10 +25,14 @@ proc read_libraries {{corners slow}} {
 }
 
 # Read the functional constraints, with the test controls left free so that
-# repair also sees the scan paths, and the kit's wire values
+# repair also sees the scan paths, the port paths held to their margin, and
+# the kit's wire values
 proc read_constraints {} {
-    global func_sdc platform dont_use_cells hold_cells
+    global func_sdc platform dont_use_cells hold_cells port_margin port_edge
+    set ::boundary_margin $port_margin
+    set ::boundary_edge $port_edge
     read_sdc $func_sdc
+    unset ::boundary_margin ::boundary_edge
     unset_case_analysis [get_ports {scan_en test_mode}]
     source $platform/setRC.tcl
     set_dont_use $dont_use_cells

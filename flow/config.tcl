@@ -1,8 +1,13 @@
 # Perdita-TXS layout settings
 
-# Design and kit
+# Design and kit. LANES selects the block: the planned 8 lanes, or the
+# 12-lane derivative with its own outline and build folder; the settings that
+# differ stand at the end of this file.
 set design txs_sampler
-set build_dir [expr {[info exists env(BUILD_DIR)] ? $env(BUILD_DIR) : "build/txs_sampler"}]
+set lanes [expr {[info exists env(LANES)] ? $env(LANES) : 8}]
+if {$lanes ni {8 12}} { error "config: no layout settings for $lanes lanes" }
+set block_name [expr {$lanes == 8 ? $design : "${design}_l$lanes"}]
+set build_dir [expr {[info exists env(BUILD_DIR)] ? $env(BUILD_DIR) : "build/$block_name"}]
 set threads [expr {[info exists env(THREADS)] ? $env(THREADS) : 8}]
 set platform $env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -142,6 +147,12 @@ set unbuffered_ports {core_clk ring_clk scan_en test_mode}
 # Setup repair aims 5 ps past zero at every stage, which leaves room for
 # routing and for sign-off's own extraction
 set setup_margin 5
+# Every stage that repairs or recovers times the port paths 10 ps inside their
+# budgets, with the data inputs driven by an 80 ps edge, the slowest that the
+# timing views tabulate. The ports then keep at least 10 ps of setup at SS at
+# any edge that the views allow (the integration notes, section Timing views).
+set port_margin 10
+set port_edge 80
 
 # Scan enable and reset trees
 # Buffer trees on scan_en and on the logic reset of each synchronizer of the
@@ -191,3 +202,17 @@ set eco_hold_margin 3
 # Final stage
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 set physical_cells [concat $tap_master $filler_cells]
+
+# 12 lanes
+# The outline is fixed from the 12-lane synthesis at the same 62% and 1.6 : 1:
+# 16,073.8 um2 of cells and 8,426.9 um2 of SRAMs give 39,517.3 um2, a core of
+# 252.288 x 156.870 um and a die of 254.448 x 159.030 um. Scan keeps its 32
+# chains, which the ports fix, so each chain is longer.
+if {$lanes == 12} {
+    set frozen_core {252.288 156.870}
+    set window_region_west 90.0
+    set window_region_south 45.0
+    set window_region_width 24.0
+    set window_region_height 66.0
+    set scan_chain_limit 800
+}

@@ -22,6 +22,7 @@ UNITS = [
     ("bank registers", r"g_(luma|chroma)_bank\[", 0x0E4D45),
     ("request pipe", r"u_(req_in|request_pipe)\.", 0xC2A878),
     ("tag check", r"u_tag_check\.", 0x8C5A3C),
+    ("luma carry", r"g_carry\.", 0xB5838D),
 ]
 # Logic that no register name places: the lanes' tap selects, which the window
 # file's read ports feed, and the bank crossbar, which writes the file

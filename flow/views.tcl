@@ -7,7 +7,7 @@ set corner $env(CORNER)
 set mode [expr {[info exists env(MODE)] ? $env(MODE) : "func"}]
 set tag [dict get $corner_tags $corner]
 set view_dir $build_dir/views
-set name [expr {$mode eq "func" ? "${design}_$tag" : "${design}_${mode}_$tag"}]
+set name [expr {$mode eq "func" ? "${block_name}_$tag" : "${block_name}_${mode}_$tag"}]
 file mkdir $view_dir
 
 read_libraries $corner
@@ -54,7 +54,7 @@ if {$corner ne "slow" || $mode ne "func"} { exit }
 foreach obstruction [$block getObstructions] {
     if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} { odb::dbObstruction_destroy $obstruction }
 }
-write_abstract_lef $view_dir/$design.lef
+write_abstract_lef $view_dir/$block_name.lef
 
 # Pin order: each signal port with its edge and its place along that edge,
 # west and east edges counted from the south, north and south edges from the
@@ -76,7 +76,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 set dbu [$block getDefUnits]
-set handle [open $view_dir/$design.pins w]
+set handle [open $view_dir/$block_name.pins w]
 puts $handle [join {edge order port direction layer x_um y_um} \t]
 foreach edge {W N E S} {
     set order 0
@@ -87,4 +87,4 @@ foreach edge {W N E S} {
     }
 }
 close $handle
-puts "views: [llength $pins] pins written to $view_dir/$design.pins"
+puts "views: [llength $pins] pins written to $view_dir/$block_name.pins"
