@@ -11,20 +11,34 @@ routed wires itself with the platform's rcx_patterns.rules and writes
 build/own/figures_CORNER.spef. The figures are:
 
 - utilization: cells and SRAMs over the core area, fillers left out
-- insertion delay and skew of core_clk and ring_clk at their register clock
-  pins at each corner (earliest early and latest late arrival, derates
-  included, skew their difference)
+- insertion delay of core_clk and ring_clk at their register and SRAM clock
+  pins at each corner (earliest early, mean and latest late arrival, derates
+  included), and their derated spread, the latest late arrival less the
+  earliest early one
+- the skew of each clock as a clock tree report gives it: the spread of the
+  nominal arrivals (late, derates removed) at the flops' clock pins, gated or
+  not, the SRAMs left out. It is held against the target of 40 ps at both
+  corners. A miss is listed in the table and at its end, and does not fail
+  the figures, because the target is a goal of the clock tree, not a limit.
+- the SRAM clocks' intended lead: how far each SRAM clock pin's nominal
+  arrival leads those of the registers that drive the SRAM's inputs, which
+  the clock tree stage sets up for the SRAM's 50 ps input hold. The nominal
+  arrivals are taken at the end of the session, with the derates removed.
 - the SLVT share of the logic cells, taps and decaps left out (limit 28%)
 - M7 tracks that carry signal or clock metal, vias' M7 pads included, against
   all vertical M7 tracks of the die (limit two thirds), and signal nets with
   M7 metal inside the display bands that flow/config.tcl defines (limit none);
   the bands that the database holds as M7 blockages must match those settings
-- for each of the six read ports of the window file (u_back.u_window): its
-  worst setup slack at each corner and its longest routed net. A port's nets
+- for each read port of the window file (u_back.u_window): its worst setup
+  slack at each corner and its longest routed net. A port's nets
   are those that depend on its select registers alone; its outputs are those
   of them that load a register or a cell that mixes ports. The slack is that
   of the worst path from its select registers to the lanes' tap registers,
-  the one-cycle read of the requirements.
+  the one-cycle read of the requirements. The lanes, the file's entries and
+  its read ports are counted from the instance names (six ports at 8 lanes,
+  nine at 12). The select registers hold one bit for each entry of each
+  port, port by port, so bit N belongs to port N / entries. With --lanes the
+  count of lanes must match.
 
 - the window file region: the cells of its placement group and the cells
   that the floorplan's query finds (flow/common.tcl, unit_instances) inside
@@ -50,13 +64,13 @@ build/own/figures_CORNER.spef. The figures are:
   fanout, its largest slew at a sink (limit 320 ps, the kit's), its settle
   time (the latest arrival at a sink less that at the source pin) and its
   earliest sink on the same count, and for the resets the worst setup and
-  hold slack of the paths through its sinks. The arrivals are taken last in
-  the session, with scan_en and test_mode free of their case values and an
+  hold slack of the paths through its sinks. The arrivals are taken after
+  every slack, with scan_en and test_mode free of their case values and an
   input delay of 0 on scan_en, so that the port has an arrival to count from.
 
 With --placed it measures a placed database (--db) on wires estimated from
-the placement, leaves out the M7 figures, and gives each read port's longest
-net as the half perimeter of its pins.
+the placement, leaves out the M7 figures and the skew target, and gives each
+read port's longest net as the half perimeter of its pins.
 
 The read-port slack is a report: the one-cycle read is timed, with every
 other path, by the sign-off timing check. The SDC sets no clock-path
@@ -72,7 +86,10 @@ of the placed database (build/own/bad_window.odb) in which five window file
 registers had left the group and the region. On the final database of
 release 1.1, built before the tree stage, it failed five limits: the repair
 cells and the masters on the scan enable and the core reset, and the ring
-reset, which had no tree at all.
+reset, which had no tree at all. The count of read ports stopped the figures
+on a doctored copy of the final database in which the window file's select
+register 71 had been renamed 72, and --lanes 12 stopped them on the 8-lane
+layout.
 """
 
 import argparse
@@ -86,6 +103,7 @@ import time
 import spare_figures
 
 failures = []
+missed = []
 SLVT_LIMIT = 28.0
 M7_LIMIT = 2.0 / 3.0
 
@@ -96,20 +114,24 @@ def stop(text):
     sys.exit(1)
 
 
-def read_figures(path, corner, placed):
+def read_figures(path, corner, placed, lanes_expected):
     """Read one session's figure lines, refusing any that it does not know."""
-    figures = {"clock": {}, "port": {}, "port_path": {}, "band_net": [], "window_class": {}, "tree": {},
-               "tree_masters": {}}
+    figures = {"clock": {}, "derated_spread": {}, "skew": {}, "sram_lead": {}, "port": {}, "port_path": {},
+               "band_net": [], "window_class": {}, "tree": {}, "tree_masters": {}}
     patterns = {
         "corner": r"corner (\w+) (\S+)$",
         "parasitics": r"parasitics (\S+)$",
         "utilization": r"utilization ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)$",
         "cells": r"cells (\d+) (\d+) (\d+) (\d+) (\d+)$",
-        "clock": r"clock (\w+) (\d+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)$",
+        "clock": r"clock (\w+) (\d+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)$",
+        "derated_spread": r"derated_spread (\w+) (-?[\d.]+)$",
+        "skew": r"skew (\w+) (\d+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)$",
+        "sram_lead": r"sram_lead (\w+) (\d+) (\d+)" + r" (-?[\d.]+|none)" * 3 + "$",
+        "design": r"design (\d+) (\d+) (\d+)$",
         "m7": r"m7 (\d+) (\d+) (\d+) (\d+) (\d+) (\d+) (\d+) (\d+)$",
         "band_net": r"band_net (\S+)$",
-        "port": r"port (\d) (\d+) (\d+) (-?[\d.]+) ([\d.]+) (\S+)$",
-        "port_path": r"port_path (\d) (\S+) (\S+)$",
+        "port": r"port (\d+) (\d+) (\d+) (-?[\d.]+) ([\d.]+) (\S+)$",
+        "port_path": r"port_path (\d+) (\S+) (\S+)$",
         "window": r"window" + r" (\d+)" * 4 + r" ([\d.]+)" * 4 + r" (\d+)" * 6 + "$",
         "window_class": r"window_class (\w+) (\d+) (\d+)$",
         "buffers": r"buffers (\d+) (\d+) (\d+) (\d+) (\d+)$",
@@ -125,6 +147,15 @@ def read_figures(path, corner, placed):
         values = found.groups()
         if key == "clock":
             figures["clock"][values[0]] = [int(values[1])] + [float(v) for v in values[2:]]
+        elif key == "derated_spread":
+            figures["derated_spread"][values[0]] = float(values[1])
+        elif key == "skew":
+            figures["skew"][values[0]] = [int(values[1])] + [float(v) for v in values[2:]]
+        elif key == "sram_lead":
+            figures["sram_lead"][values[0]] = [int(values[1]), int(values[2])] + \
+                [None if v == "none" else float(v) for v in values[3:]]
+        elif key == "design":
+            figures["design"] = [int(v) for v in values]
         elif key == "port":
             figures["port"][int(values[0])] = [int(values[1]), int(values[2]), float(values[3]), float(values[4]),
                                                values[5]]
@@ -142,17 +173,24 @@ def read_figures(path, corner, placed):
             figures["tree_masters"][values[0]] = dict(zip(words[0::2], (int(v) for v in words[1::2])))
         else:
             figures[key] = values
-    for key in ("corner", "parasitics", "utilization", "cells", "window", "buffers") + (() if placed else ("m7",)):
+    for key in ("corner", "parasitics", "utilization", "cells", "design", "window", "buffers") + \
+            (() if placed else ("m7",)):
         if key not in figures:
             stop("%s has no %s line" % (path, key))
     if figures["corner"][0] != corner:
         stop("%s is for corner %s" % (path, figures["corner"][0]))
-    if sorted(figures["clock"]) != ["core_clk", "ring_clk"]:
-        stop("%s lacks a clock figure" % path)
+    for key in ("clock", "derated_spread", "skew", "sram_lead"):
+        if sorted(figures[key]) != sorted(CLOCKS):
+            stop("%s lacks a %s figure of each clock" % (path, key))
     if sorted(figures["window_class"]) != sorted(WINDOW_CLASSES):
         stop("%s lacks a window file class figure" % path)
-    if sorted(figures["port"]) != list(range(6)) or sorted(figures["port_path"]) != list(range(6)):
-        stop("%s lacks a read-port figure" % path)
+    lanes, ports, entries = figures["design"]
+    if lanes == 0 or ports == 0:
+        stop("%s counts %d lanes and %d read ports" % (path, lanes, ports))
+    if lanes_expected is not None and lanes != lanes_expected:
+        stop("%s holds %d lanes, %d expected" % (path, lanes, lanes_expected))
+    if sorted(figures["port"]) != list(range(ports)) or sorted(figures["port_path"]) != list(range(ports)):
+        stop("%s lacks a figure of each of its %d read ports" % (path, ports))
     if sorted(figures["tree"]) != sorted(TREES) or sorted(figures["tree_masters"]) != sorted(TREES):
         stop("%s has trees %s, %s expected" % (path, " ".join(sorted(figures["tree"])) or "none", " ".join(TREES)))
     return figures
@@ -166,6 +204,7 @@ def main():
     parser.add_argument("--out", default="build/own")
     parser.add_argument("--placed", action="store_true",
                         help="measure a placed database on estimated wires, without the M7 figures")
+    parser.add_argument("--lanes", type=int, help="number of lanes that the layout must hold")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -219,28 +258,35 @@ def main():
             for line in (errors or lines[-10:]):
                 print("  | " + line)
             stop("the %s session did not finish" % label)
-        corners[label] = read_figures(path, corner, args.placed)
+        corners[label] = read_figures(path, corner, args.placed, args.lanes)
 
     slow, fast = corners["SS"], corners["FF"]
+    if slow["design"] != fast["design"]:
+        stop("the corners count different lanes or read ports")
     rows = []
 
-    def row(name, value_ss, value_ff, limit, ok):
-        result = "" if ok is None else ("pass" if ok else "FAIL")
+    def row(name, value_ss, value_ff, limit, ok, target=False):
+        if ok is None:
+            result = ""
+        elif target:
+            result = "met" if ok else "missed"
+            if not ok:
+                missed.append(name)
+        else:
+            result = "pass" if ok else "FAIL"
+            if not ok:
+                failures.append(name)
         rows.append((name, value_ss, value_ff, limit, result))
-        if ok is False:
-            failures.append(name)
+
+    lanes, ports, entries = slow["design"]
+    row("lanes / window file read ports / entries", "%d / %d / %d" % (lanes, ports, entries), "", "", None)
 
     # Utilization
     utilization, cell_area, macro_area, core_area = (float(v) for v in slow["utilization"])
     row("utilization", "%.2f%%" % utilization, "", "", None)
     row("  cells / SRAMs / core (um2)", "%.0f / %.0f / %.0f" % (cell_area, macro_area, core_area), "", "", None)
 
-    # Clocks
-    for clock in ("core_clk", "ring_clk"):
-        for label, index in (("insertion min", 1), ("insertion mean", 3), ("insertion max", 2), ("skew", 4)):
-            row("%s %s (ps)" % (clock, label), "%.1f" % slow["clock"][clock][index],
-                "%.1f" % fast["clock"][clock][index], "", None)
-        row("%s register clock pins" % clock, "%d" % slow["clock"][clock][0], "%d" % fast["clock"][clock][0], "", None)
+    add_clocks(row, slow, fast, args.placed)
 
     # Threshold mix
     logic, slvt, lvt, rvt, physical = (int(v) for v in slow["cells"])
@@ -295,6 +341,43 @@ def main():
     # Read ports
     add_ports(rows, row, slow, fast, "longest routed net")
     report(rows, slow, fast, database, failures, args.out)
+
+
+# ---- Clock figures: begin ----
+
+CLOCKS = ("core_clk", "ring_clk")
+SKEW_TARGET = 40.0
+
+
+def add_clocks(row, slow, fast, placed):
+    for clock in CLOCKS:
+        for label, index in (("insertion min", 1), ("insertion mean", 3), ("insertion max", 2)):
+            row("%s %s (ps)" % (clock, label), "%.1f" % slow["clock"][clock][index],
+                "%.1f" % fast["clock"][clock][index], "", None)
+        skew_ss, skew_ff = slow["skew"][clock][3], fast["skew"][clock][3]
+        if placed:
+            row("%s skew, nominal, flops (ps)" % clock, "%.1f" % skew_ss, "%.1f" % skew_ff, "no tree yet", None)
+        else:
+            row("%s skew, nominal, flops (ps)" % clock, "%.1f" % skew_ss, "%.1f" % skew_ff,
+                "<= %.0f target" % SKEW_TARGET, max(skew_ss, skew_ff) <= SKEW_TARGET, target=True)
+        row("  nominal arrival min / max (ps)", "%.1f / %.1f" % tuple(slow["skew"][clock][1:3]),
+            "%.1f / %.1f" % tuple(fast["skew"][clock][1:3]), "", None)
+        row("  flop clock pins", "%d" % slow["skew"][clock][0], "%d" % fast["skew"][clock][0], "", None)
+        srams, pairs = slow["sram_lead"][clock][:2]
+        if srams:
+            row("%s SRAM clock lead, intended (ps)" % clock,
+                "%.1f / %.1f / %.1f" % tuple(slow["sram_lead"][clock][2:]),
+                "%.1f / %.1f / %.1f" % tuple(fast["sram_lead"][clock][2:]), "", None)
+            row("  min / mean / max over SRAMs' input registers", "%d SRAMs, %d registers" % (srams, pairs), "",
+                "", None)
+        else:
+            row("%s SRAM clock lead, intended" % clock, "no SRAMs", "", "", None)
+        row("%s derated spread (ps)" % clock, "%.1f" % slow["derated_spread"][clock],
+            "%.1f" % fast["derated_spread"][clock], "", None)
+        row("  register and SRAM clock pins", "%d" % slow["clock"][clock][0], "%d" % fast["clock"][clock][0], "",
+            None)
+
+# ---- Clock figures: end ----
 
 
 # ---- Window file query by class: begin ----
@@ -366,7 +449,7 @@ def add_trees(row, slow, fast):
 
 
 def add_ports(rows, row, slow, fast, length):
-    for port in range(6):
+    for port in range(slow["design"][1]):
         count, outputs, slack_ss, longest, net = slow["port"][port]
         slack_ff = fast["port"][port][2]
         row("read port %d worst setup slack (ps)" % port, "%.1f" % slack_ss, "%.1f" % slack_ff, "", None)
@@ -386,12 +469,15 @@ def report(rows, slow, fast, database, failures, out):
         lines.append("  ".join(str(v).ljust(w) for v, w in zip(entry, widths)).rstrip())
     lines.append("")
     lines.append("Worst read-port paths at SS:")
-    for port in range(6):
+    for port in range(slow["design"][1]):
         lines.append("  port %d: %s -> %s" % (port, *slow["port_path"][port]))
     if slow["band_net"]:
         lines.append("Signal nets in the M7 bands (first 20): " + " ".join(slow["band_net"]))
+    if missed:
+        lines.append("Targets missed, listed and not failed: " + "; ".join(missed))
     lines.append("")
-    lines.append("layout figures: %s (%d limits violated)" % ("PASS" if not failures else "FAIL", len(failures)))
+    lines.append("layout figures: %s (%d limits violated, %d targets missed)" %
+                 ("PASS" if not failures else "FAIL", len(failures), len(missed)))
     print("\n".join(lines), flush=True)
     with open(os.path.join(out, "figures.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -2,6 +2,7 @@
 
 source flow/config.tcl
 source flow/common.tcl
+source scripts/trace_common.tcl
 
 set corner $env(FIGURES_CORNER)
 set database $env(FIGURES_DB)
@@ -78,21 +79,18 @@ figure utilization [format %.2f [expr {100 * ($cell_area + $macro_area) / $core_
 figure cells [expr {[dict get $counts SL] + [dict get $counts L] + [dict get $counts R]}] \
     [dict get $counts SL] [dict get $counts L] [dict get $counts R] $physical
 
-# Measure insertion delay and skew at the register clock pins of each clock
+# Measure insertion delay and the derated spread at the register and SRAM
+# clock pins of each clock: the earliest early and the latest late arrival
 foreach clock {core_clk ring_clk} {
-    set early {}
-    set late {}
-    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-        lappend early [get_property $pin arrival_min_rise]
-        lappend late [get_property $pin arrival_max_rise]
-    }
-    if {![llength $late]} { error "figures: no register clock pins on $clock" }
-    set sum 0.0
-    foreach value $late { set sum [expr {$sum + $value}] }
+    set clock_pins($clock) [register_clock_pins $clock]
+    if {![llength $clock_pins($clock)]} { error "figures: no register clock pins on $clock" }
+    set early [lmap entry $clock_pins($clock) { get_property [lindex $entry 0] arrival_min_rise }]
+    set late [lmap entry $clock_pins($clock) { get_property [lindex $entry 0] arrival_max_rise }]
     set earliest [tcl::mathfunc::min {*}$early]
     set latest [tcl::mathfunc::max {*}$late]
     figure clock $clock [llength $late] [format %.1f $earliest] [format %.1f $latest] \
-        [format %.1f [expr {$sum / [llength $late]}]] [format %.1f [expr {$latest - $earliest}]]
+        [format %.1f [expr {[tcl::mathop::+ 0.0 {*}$late] / [llength $late]}]]
+    figure derated_spread $clock [format %.1f [expr {$latest - $earliest}]]
 }
 
 # Measure the window file region: its cells inside it, and the length of its
@@ -376,15 +374,37 @@ if {!$placed} {
     foreach name [lrange $in_band 0 19] { figure band_net $name }
 }
 
+# Count the lanes, the window file's entries and its select registers by
+# their names. The selects are packed by read port, one bit for each entry.
+set lanes [dict create]
+set entries [dict create]
+set selects [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_back\.g_lane\\?\[(\d+)\\?\]} $name -> index]} { dict set lanes $index 1 }
+    if {[regexp {^u_back\.u_window\.g_entry\\?\[(\d+)\\?\]} $name -> index]} { dict set entries $index 1 }
+    if {[regexp {^u_back\.u_window\.select\\?\[(\d+)\\?\]} $name -> index]} { dict lappend selects $index $inst }
+}
+set entry_count [dict size $entries]
+set select_count [dict size $selects]
+if {!$entry_count || !$select_count || $select_count % $entry_count} {
+    error "figures: $select_count window select bits for $entry_count entries"
+}
+set port_count [expr {$select_count / $entry_count}]
+for {set index 0} {$index < $select_count} {incr index} {
+    if {![dict exists $selects $index] || [llength [dict get $selects $index]] != 1} {
+        error "figures: window select bit $index has no register of its own"
+    }
+}
+figure design [dict size $lanes] $port_count $entry_count
+
 # Label each net behind the window file's select registers with the read
 # ports that it depends on
 set labels [dict create]
 set queue {}
-set select_count 0
-foreach inst [$block getInsts] {
-    if {![regexp {^u_back\.u_window\.select\\?\[(\d+)\\?\]} [$inst getName] -> index]} continue
-    incr select_count
-    set port [expr {$index / 12}]
+dict for {index inst} $selects {
+    set inst [lindex $inst 0]
+    set port [expr {$index / $entry_count}]
     lappend select_registers($port) [$inst getName]
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -393,7 +413,6 @@ foreach inst [$block getInsts] {
         lappend queue $net
     }
 }
-if {$select_count != 72} { error "figures: $select_count window select registers, 72 expected" }
 proc sequential {inst} {
     return [regexp {^(SDFH|DFF|ICG|DHL|DLL|fakeram)} [[$inst getMaster] getName]]
 }
@@ -429,7 +448,7 @@ proc sta_net {name} {
 }
 set tap_inputs [get_pins {u_back.g_lane*.u_lane.tap_c*/D}]
 if {![llength $tap_inputs]} { error "figures: no lane tap registers found" }
-for {set port 0} {$port < 6} {incr port} {
+for {set port 0} {$port < $port_count} {incr port} {
     set own [expr {1 << $port}]
     set outputs {}
     set count 0
@@ -513,7 +532,7 @@ figure buffers {*}[dict values $kinds]
 # Measure each tree: its cells, the repair cells on it, the slack of the
 # paths through its sinks, and its sinks' slew and settle time. The settle
 # time needs the test controls free and an arrival at scan_en, so it comes
-# last in the session.
+# after every slack.
 set trees [tree_nets $env(FIGURES_SYNCHRONIZERS)]
 set slacks [dict create]
 foreach {name net} $trees {
@@ -547,6 +566,73 @@ foreach {name net} $trees {
 }
 
 # ---- Scan enable and reset trees: end ----
+
+# ---- Nominal clock arrivals: begin ----
+
+# Take the nominal arrivals with the derates removed. This comes last, since
+# every figure above is timed with the derates.
+unset_timing_derate
+
+# Measure the skew on the late arrivals at the flops' clock pins, gated or not,
+# the SRAMs left out
+foreach clock {core_clk ring_clk} {
+    set arrivals {}
+    foreach entry $clock_pins($clock) {
+        lassign $entry pin inst kind
+        if {$kind eq "flop"} { lappend arrivals [get_property $pin arrival_max_rise] }
+    }
+    if {![llength $arrivals]} { error "figures: no flop clock pins on $clock" }
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    figure skew $clock [llength $arrivals] [format %.1f $earliest] [format %.1f $latest] \
+        [format %.1f [expr {$latest - $earliest}]]
+}
+
+# Measure how far each SRAM clock pin leads the registers that drive the
+# SRAM's inputs through buffers and inverters
+proc net_driver {net} {
+    if {$net eq "NULL"} { return NULL }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+foreach clock {core_clk ring_clk} {
+    set srams 0
+    set leads {}
+    foreach entry $clock_pins($clock) {
+        lassign $entry pin sram kind
+        if {$kind ne "sram"} continue
+        incr srams
+        set sram_arrival [get_property $pin arrival_max_rise]
+        set registers [dict create]
+        foreach iterm [$sram getITerms] {
+            set input [[$iterm getMTerm] getName]
+            if {![$iterm isInputSignal] || $input eq [file tail [get_full_name $pin]]} continue
+            set driver [net_driver [$iterm getNet]]
+            while {$driver ne "NULL" && [buffer_cell $driver]} { set driver [net_driver [[$driver findITerm A] getNet]] }
+            if {$driver eq "NULL" || ![[$driver getMaster] isSequential] || [clock_iterm $driver] eq ""} {
+                error "figures: no register drives $input of [$sram getName]"
+            }
+            dict set registers $driver 1
+        }
+        foreach register [dict keys $registers] {
+            lappend leads [expr {[get_property [sta::db_to_sta_pin [clock_iterm $register]] arrival_max_rise] \
+                                 - $sram_arrival}]
+        }
+    }
+    if {[llength $leads]} {
+        figure sram_lead $clock $srams [llength $leads] [format %.1f [tcl::mathfunc::min {*}$leads]] \
+            [format %.1f [expr {[tcl::mathop::+ 0.0 {*}$leads] / [llength $leads]}]] \
+            [format %.1f [tcl::mathfunc::max {*}$leads]]
+    } elseif {$srams} {
+        error "figures: no input registers found for the SRAMs on $clock"
+    } else {
+        figure sram_lead $clock 0 0 none none none
+    }
+}
+
+# ---- Nominal clock arrivals: end ----
 
 close $figures
 puts "figures: written to $out_dir/figures_$corner.txt"

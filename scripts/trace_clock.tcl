@@ -30,13 +30,10 @@ proc ps1 {value} {
 set pins {}
 set pin_table [open $out_dir/clock_pins_$tag.tsv w]
 puts $pin_table [join {pin master kind early late depth leaf gate} \t]
-foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+foreach entry [register_clock_pins $clock] {
+    lassign $entry pin inst kind
     set name [get_full_name $pin]
-    set inst [$block findInst [file dirname $name]]
-    if {$inst eq "NULL"} { set inst [$block findInst [regsub -all {([][])} [file dirname $name] {\\\1}]] }
-    if {$inst eq "NULL"} { error "trace: no database instance for $name" }
     set master [[$inst getMaster] getName]
-    set kind [expr {[[$inst getMaster] isBlock] ? "sram" : [string match ICG* $master] ? "gate" : "flop"}]
     set branch [clock_branch [$inst findITerm [file tail $name]]]
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]

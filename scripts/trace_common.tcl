@@ -99,6 +99,23 @@ proc clock_branch {iterm} {
     return $branch
 }
 
+# List the register and SRAM clock pins of a clock, each as its timing pin,
+# its database instance and its kind (flop, gate or sram)
+proc register_clock_pins {clock} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set name [get_full_name $pin]
+        set inst [$block findInst [file dirname $name]]
+        if {$inst eq "NULL"} { set inst [$block findInst [regsub -all {([][])} [file dirname $name] {\\\1}]] }
+        if {$inst eq "NULL"} { error "clock pins: no database instance for $name" }
+        set master [$inst getMaster]
+        set kind [expr {[$master isBlock] ? "sram" : [string match ICG* [$master getName]] ? "gate" : "flop"}]
+        lappend found [list $pin $inst $kind]
+    }
+    return $found
+}
+
 # Find the clock pin of a sequential instance, or an empty string
 proc clock_iterm {inst} {
     foreach name {CLK clk} {
