@@ -502,3 +502,31 @@ trace:
 	@ls -l $(TRACE_OUT)/*.txt
 
 # ---- Repair trace: end ----
+
+# ---- Hold correlation: begin ----
+
+# The flow's hold slack at FF against the sign-off's, end by end. Two layout
+# sessions time the final layout, one on the flow's extraction and one on the
+# sign-off's, so that the difference splits into extraction and the rest.
+# HOLD_LAYOUT and HOLD_SIGNOFF can point at another build and its sign-off
+# folder; HOLD_COUNT is the number of worst sign-off ends compared.
+HOLD_LAYOUT ?= $(BUILD)
+HOLD_SIGNOFF ?= build/signoff/$(BLOCK)
+HOLD_OUT ?= build/hold_correlation/$(BLOCK)
+HOLD_COUNT ?= 300
+.PHONY: hold-correlation
+hold-correlation:
+	@mkdir -p $(HOLD_OUT)
+	@for session in flow:$(HOLD_LAYOUT)/6_final_FF.spef signoff:$(HOLD_SIGNOFF)/parasitics/FF.spef; do \
+	    IFS=: read name spef <<< "$$session"; \
+	    log=$(HOLD_OUT)/hold_$${name}_spef_FF.log; \
+	    echo "hold correlation: $$name extraction at the fast corner, log in $$log"; \
+	    env BUILD_DIR=$(HOLD_LAYOUT) CORNER=fast MODE=func HOLD_SPEF=$$spef HOLD_TABLE=$(HOLD_OUT)/hold_$${name}_spef_FF.tsv \
+	        $(LAYOUT) scripts/hold_correlation.tcl 2>&1 | tee $$log | grep --line-buffered "^hold correlation:" \
+	        || { tail -5 $$log; echo "hold correlation: the $$name session failed"; exit 1; }; \
+	done
+	$(PIN) python3 scripts/hold_correlation.py --signoff $(HOLD_SIGNOFF)/timing/func/FF/sta.tsv \
+	    --flow $(HOLD_OUT)/hold_flow_spef_FF.tsv --swapped $(HOLD_OUT)/hold_signoff_spef_FF.tsv --count $(HOLD_COUNT) \
+	    2>&1 | tee $(HOLD_OUT)/hold_correlation.txt
+
+# ---- Hold correlation: end ----

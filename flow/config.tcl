@@ -187,7 +187,11 @@ set clock_gate_master ICGx4_ASAP7_75t_L
 # about 0.2 mW on the workload, goes.
 set cts_max_fanout 40
 set clock_wire_layer M5
-set hold_margin 3
+# Hold repair aims 8 ps past zero here and in the change and recovery stages.
+# The flow's extraction reads up to 4.6 ps more hold slack than the
+# sign-off's on the worst 300 hold ends at FF (make hold-correlation on the
+# 1.2 layout, run r20), and the sign-off is to keep 3 ps.
+set hold_margin 8
 
 # Routing
 set routing_adjustment 0.25
@@ -197,7 +201,7 @@ set routing_adjustment 0.25
 # for sign-off's own extraction.
 set eco_setup_margin 12
 set eco_area_per_period 20
-set eco_hold_margin 3
+set eco_hold_margin 8
 
 # Final stage
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
