@@ -8,7 +8,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 -              "commit", "reset_core", "reset_ring", "reset_both", "border")
 +              "commit", "reset_core", "reset_ring", "reset_both", "border", "miss_all")
  SHORT_NAMES = ("workload", "uncontended", "conflict", "fills", "misses", "border")
- LANE_TESTS = {8: TEST_NAMES, 4: SHORT_NAMES, 12: SHORT_NAMES}
+ LANE_TESTS = {8: TEST_NAMES, 4: SHORT_NAMES, 12: TEST_NAMES}
  
 @@ -275,7 +275,7 @@
      return values
@@ -28,7 +28,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  # Case under construction
-@@ -558,7 +558,7 @@
+@@ -565,7 +565,7 @@
      directory = directory or Directory(SITES)
      beats = []
      for request, result in zip(case.requests, case.results[set_index]):
@@ -37,7 +37,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
              beats.append(1)
              continue
          needed = needed_chroma_words(Request.decode(request["word"]), result.kernels, result.slots, SITES)
-@@ -1170,9 +1170,9 @@
+@@ -1273,9 +1273,9 @@
      return case
  
  
@@ -49,7 +49,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      case = Case(name, [ConfigSet.reset(), programmed], seed + 1)
      case.default_surface = Surface(seed + 2, MIXED)
      tiles = group_assignments(origin)
-@@ -1263,6 +1263,7 @@
+@@ -1366,6 +1366,7 @@
      "reset_ring": lambda: build_two_set_case("reset_ring", 10000, (70, 15), 200, 0x0100, 63),
      "reset_both": lambda: build_two_set_case("reset_both", 11000, (111, 64), 200, 80, 5),
      "border": build_border,
@@ -206,7 +206,7 @@ diff -ruN a/rtl/txs_cfg_core.sv b/rtl/txs_cfg_core.sv
 diff -ruN a/rtl/txs_sampler.sv b/rtl/txs_sampler.sv
 --- a/rtl/txs_sampler.sv
 +++ b/rtl/txs_sampler.sv
-@@ -123,6 +123,7 @@
+@@ -127,6 +127,7 @@
    logic [1:0][79:0][7:0]  cfg_coef;
    logic [1:0][5:0]        cfg_gain;
    logic [1:0][15:0]       threshold;
@@ -214,7 +214,7 @@ diff -ruN a/rtl/txs_sampler.sv b/rtl/txs_sampler.sv
    logic                   lanes_done;
    logic                   lanes_done_set;
    logic                   credit_return;
-@@ -405,7 +406,8 @@
+@@ -409,7 +410,8 @@
      .set_pointer        (set_pointer),
      .cfg_coef           (cfg_coef),
      .cfg_gain           (cfg_gain),
@@ -224,7 +224,7 @@ diff -ruN a/rtl/txs_sampler.sv b/rtl/txs_sampler.sv
    );
  
    // Fetch chroma, filter and return results
-@@ -445,6 +447,7 @@
+@@ -449,6 +451,7 @@
      .inv_slot          (inv_slot),
      .cfg_coef          (cfg_coef),
      .cfg_gain          (cfg_gain),
@@ -235,7 +235,7 @@ diff -ruN a/rtl/txs_sampler.sv b/rtl/txs_sampler.sv
 diff -ruN a/tb/txs_sampler_tb.sv b/tb/txs_sampler_tb.sv
 --- a/tb/txs_sampler_tb.sv
 +++ b/tb/txs_sampler_tb.sv
-@@ -876,8 +876,10 @@
+@@ -957,8 +957,10 @@
  
    // Vector loading
    function automatic string case_root();
@@ -248,7 +248,7 @@ diff -ruN a/tb/txs_sampler_tb.sv b/tb/txs_sampler_tb.sv
    endfunction
  
    task automatic load_vectors();
-@@ -1147,7 +1149,7 @@
+@@ -1237,7 +1239,7 @@
        fill_bank_history[i] = 4'd0;
      end
      uses_alt = (test_name == "commit" || test_name == "reset_core" || test_name == "reset_ring" ||
@@ -257,7 +257,7 @@ diff -ruN a/tb/txs_sampler_tb.sv b/tb/txs_sampler_tb.sv
      ready_percent = 100;
      case (test_name)
        "backpressure": bursty_ready = 1'b1;
-@@ -1165,7 +1167,7 @@
+@@ -1256,7 +1258,7 @@
      start_up();
  
      case (test_name)

@@ -14,7 +14,7 @@ from txs_model import (  # noqa: E402
     FILL_WRITE, H, ISO, KERNEL_NAMES, LUMA_BANKS, TILE_HEIGHT, TILE_RANGE, TILE_WIDTH, V,
     ConfigSet, Directory, LumaCarry, Request, Sampler, check_case, chroma_location, chroma_words_of_tile,
     gradient, luma_location, luma_words_of_tile, needed_chroma_words, pack_chroma, pack_luma, read_beats,
-    write_hex)
+    replay_transfers, write_hex)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MASK64 = (1 << 64) - 1
@@ -29,7 +29,7 @@ MARGIN_GAP = 16
 TEST_NAMES = ("workload", "uncontended", "peak", "backpressure", "conflict", "fills", "misses",
               "commit", "reset_core", "reset_ring", "reset_both", "border")
 SHORT_NAMES = ("workload", "uncontended", "conflict", "fills", "misses", "border")
-LANE_TESTS = {8: TEST_NAMES, 4: SHORT_NAMES, 12: SHORT_NAMES}
+LANE_TESTS = {8: TEST_NAMES, 4: SHORT_NAMES, 12: TEST_NAMES}
 
 
 def use_lanes(lanes):
@@ -315,6 +315,7 @@ class Case:
         self.last_tag_fill = -1
         self.threshold_plan = []
         self.beat_counts = None
+        self.rate_windows = None
 
     # Surfaces by tile
 
@@ -472,6 +473,11 @@ class Case:
             write_hex(beats, self.beat_counts, 2)
         elif os.path.exists(beats):
             os.remove(beats)
+        windows = os.path.join(directory, "rate.hex")
+        if self.rate_windows is not None:
+            write_hex(windows, [(first << 16) | last for first, last in self.rate_windows], 8)
+        elif os.path.exists(windows):
+            os.remove(windows)
         ring = [byte for config in self.sets for byte in config.ring_bytes()]
         write_hex(os.path.join(directory, "cfg.hex"), ring, 2)
         return directory
@@ -541,12 +547,13 @@ def group_assignments(origin):
 def mixed_geometries(rng, origin, count):
     """Raster runs across the tile borders and scattered single requests."""
     geometries = []
+    first = columns(2, 45)[0]
     while len(geometries) < count:
         if rng.random() < 0.6:
             v = rng.randint(1, 61)
-            start = rng.randrange(2, 45, 2)
+            start = rng.randrange(first, 45, SITES)
             length = rng.randint(4, 16)
-            for u in range(start, min(start + 2 * length, 45), 2):
+            for u in range(start, min(start + SITES * length, 45), SITES):
                 geometries.append(group_geometry(origin, u, v))
         else:
             u, v = rng.choice(group_positions())
@@ -853,8 +860,13 @@ def build_peak():
     case = Case("peak", [config], 3001)
     case.default_surface = Surface(3002, HORIZONTAL, block=1 << 16)
     tiles = {0: (10, 3), 1: (11, 3), 2: (12, 3), 3: (13, 3)}
-    sweep = [(10 + u // 24, 3, u % 24, 12) for u in range(2, 93, 2)]
+    sweep = [(10 + u // 24, 3, u % 24, 12) for u in columns(2, 93)]
     geometries = sweep + sweep[::-1] + sweep + sweep[::-1]
+
+    # With the luma carry only a request three sites to the right continues,
+    # so the row is swept once, left to right
+    if has_luma_carry():
+        geometries = sweep
 
     case.load(tiles, window_map(case.sampler, geometries))
     wait = case.settle()
@@ -863,6 +875,10 @@ def build_peak():
     beats = beats_of(case)
     assert all(kernel == H for result in case.results[0] for kernel in result.kernels)
     assert max(beats[1:]) == 1, "peak requests after the first must take one beat"
+    carry = LumaCarry(SITES)
+    holds = [carry.accept(Request.decode(request["word"])) - 1 for request in case.requests]
+    assert max(holds[1:]) == 0, "peak requests after the first must continue the one before"
+    print("  peak: %d requests, the first of %d beats" % (len(geometries), beats[0]))
     return case
 
 
@@ -875,7 +891,7 @@ def build_backpressure():
     tiles = group_assignments(origin)
     geometries = mixed_geometries(case.rng, origin, 200)
     for index in range(0, 200, 23):
-        geometries[index] = (62, 70, 2 * case.rng.randint(0, 11), case.rng.randint(0, 31))
+        geometries[index] = (62, 70, site_column(case.rng, 0, 22), case.rng.randint(0, 31))
     for index in range(11, 200, 37):
         geometries[index] = (60, 70, 25 + 2 * case.rng.randint(0, 3), case.rng.randint(1, 30))
     geometries += threshold_requests(case, origin, config.threshold, 4003)
@@ -1119,8 +1135,95 @@ def build_fills():
             raise RuntimeError("fills: retag of slot %d does not change the result" % slot)
         for _ in range(10):
             case.request_at((90, 90, 5 * SITES, 10))
+    luma_bubbles(case, 6020)
     check_threshold_plan(case)
     return case
+
+
+def luma_bubbles(case, seed):
+    """Sweeps of one-beat requests at full rate while luma words go to a free slot, then tag commands at the edge of
+    a request."""
+    rng = random.Random(seed)
+    tiles = {0: (60, 61), 1: (61, 61), 2: (62, 61)}
+    tile_n = (70, 61)
+    for tile in tiles.values():
+        case.surfaces[tile] = Surface(seed + 1, HORIZONTAL, block=1 << 16)
+    right = [(60 + u // 24, 61, u % 24, 12) for u in columns(2, 71 - SITES)]
+    passes = [right, right[::-1], right, right[::-1], right]
+    checks = [(tile_n[0], tile_n[1], site_column(rng, 3, 20 - SITES), sy) for sy in (5, 11, 18, 26)]
+
+    # Sweep tiles in three slots, the checked tile's chroma in the fourth
+    after = len(case.requests)
+    for slot in range(4):
+        if case.sampler.tags[slot] is not None:
+            case.clear_tag(slot, wait_req=after)
+    case.load(tiles, window_map(case.sampler, right), wait_req=after)
+    words = sorted(window_map(case.sampler, checks)[tile_n])
+    case.write_words(3, tile_n, [word for word in words if word[0] == "chroma"], wait_req=after)
+    wait = case.settle(wait_req=after)
+
+    # Four passes at full rate, which form the rate window
+    first = len(case.requests)
+    for index, geometry in enumerate(geometry for sweep in passes[:4] for geometry in sweep):
+        case.request_at(geometry, gap=MARGIN_GAP if index == 0 else 0, wait_fill=wait)
+    last = len(case.requests) - 1
+
+    # Luma words of the checked tile: one to every bank, then runs of up to three
+    # words to one bank, which block the head of the fill queue
+    by_bank = {}
+    for word in words:
+        if word[0] == "luma":
+            by_bank.setdefault(luma_location(3, 6 * word[2], word[1])[0], []).append(word)
+    order = [entries.pop(0) for bank, entries in sorted(by_bank.items())]
+    while any(by_bank.values()):
+        for bank in sorted(by_bank):
+            run, by_bank[bank] = by_bank[bank][:3], by_bank[bank][3:]
+            order.extend(run)
+    start = first + 16
+    for word in order:
+        case.write_words(3, tile_n, [word], gap=rng.choice([0, 0, 0, 1, 3]), wait_req=start)
+
+    # A set tag offered with a request, whose successor must then hold stage 1.
+    # Both wait for a no-operation transfer, so that they are offered in the
+    # same cycle, which comes after the gap behind a held request.
+    final = passes[4]
+    case.nop(wait_req=len(case.requests))
+    set_index = case.set_tag(3, tile_n, wait_req=len(case.requests))
+    case.request_at(final[0], wait_fill=set_index)
+    for geometry in final[1:-2]:
+        case.request_at(geometry, wait_fill=set_index + 1)
+    case.nop(wait_req=len(case.requests))
+    set_index = case.set_tag(3, tile_n, wait_req=len(case.requests))
+    case.request_at(final[-2], wait_fill=set_index)
+    case.request_at(final[-1], wait_fill=set_index + 1)
+    for geometry in checks:
+        case.request_at(geometry, wait_fill=set_index + 1)
+
+    # Clear the tile right behind the last request to it and write new chroma
+    # words at the addresses that this request has yet to fetch
+    clear_index = case.clear_tag(3, wait_req=len(case.requests))
+    late = sorted(word for word in window_map(case.sampler, checks[-1:])[tile_n] if word[0] == "chroma")
+    case.write_words(3, tile_n, late, surface=Surface(seed + 2, MIXED))
+
+    # Chroma writes to the row's bank under a last pass from left to right,
+    # which at 12 lanes fetches a new word from that bank for every request
+    start = len(case.requests)
+    for geometry in right:
+        case.request_at(geometry, wait_fill=clear_index + 1)
+    row = [("chroma", v, 0) for v in range(0, CHROMA_HEIGHT, 4)][:2]
+    case.write_words(3, tile_n, row, wait_req=start + 2)
+
+    # The rate windows open once the first request's extra beats have drained
+    case.rate_windows = [(first + 16, last)]
+
+    if any(result.miss for result in case.results[0][first:]):
+        raise RuntimeError("fills: a request of the luma bubble sweeps misses")
+    _, beats = replay_transfers(case.fills, case.requests, SITES, False, case.sets[0],
+                                Directory(SITES))
+    if max(beat[3] for beat in beats[first + 16:last + 1]) != 1:
+        raise RuntimeError("fills: a request in the rate window takes more than one beat")
+    print("  fills: %d requests at full rate with %d luma writes, then %d checked requests" % (
+        last + 1 - first, len(order), len(checks)))
 
 
 def build_misses():

@@ -407,13 +407,44 @@ def test_three_site_fetch_beats():
 # Generated vectors
 
 def test_cases_replay():
-    from gen_cases import CASES, TEST_NAMES
+    from gen_cases import LANE_TESTS, ROOT
     from txs_model import check_case
-    for name in TEST_NAMES:
-        directory = os.path.join(CASES, name)
-        if not os.path.isdir(directory):
-            raise CheckFailed("%s is missing, run model/gen_cases.py" % directory)
-        expect("replay of %s" % name, check_case(directory), 0)
+    for lanes, names in sorted(LANE_TESTS.items()):
+        root = os.path.join(ROOT, "tests", "cases")
+        if lanes != 8:
+            root = os.path.join(root, "lanes%d" % lanes)
+        for name in names:
+            directory = os.path.join(root, name)
+            if not os.path.isdir(directory):
+                raise CheckFailed("%s is missing, run model/gen_cases.py" % directory)
+            expect("replay of %s at %d lanes" % (name, lanes), check_case(directory, lanes // 4), 0)
+
+
+def test_rate_windows():
+    from gen_cases import LANE_TESTS, ROOT
+    from txs_model import read_hex, replay
+    checked = 0
+    for lanes, names in sorted(LANE_TESTS.items()):
+        sites = lanes // 4
+        root = os.path.join(ROOT, "tests", "cases")
+        if lanes != 8:
+            root = os.path.join(root, "lanes%d" % lanes)
+        for name in names:
+            path = os.path.join(root, name, "rate.hex")
+            if not os.path.exists(path):
+                continue
+            results, beats, _, requests = replay(os.path.join(root, name), sites, directory=Directory(sites))
+            for record in read_hex(path):
+                first, last = record >> 16, record & 0xFFFF
+                wait = requests[first]["wait_fill"]
+                for index in range(first, last + 1):
+                    label = "%s at %d lanes, request %d" % (name, lanes, index)
+                    expect(label + " hits", results[index].miss, False)
+                    expect(label + " beats", beats[index][3], 1)
+                    expect(label + " offered at once", (requests[index]["gap"], requests[index]["wait_fill"] <= wait),
+                           (0, True))
+                checked += 1
+    expect("rate windows found", checked > 0, True)
 
 
 def test_replay_catches_a_wrong_record():

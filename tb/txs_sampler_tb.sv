@@ -49,6 +49,8 @@ module txs_sampler_tb;
   localparam int READY_USUAL = 0;
   localparam int READY_SHUT = 1;
   localparam int READY_DRAIN = 2;
+  localparam int MAX_RATE = 15;
+  localparam int TAG_EDGES_MIN = 2;
 
   // Ports
   logic                  core_clk = 1'b0;
@@ -79,15 +81,8 @@ module txs_sampler_tb;
   logic                  ring_out_shift;
   logic                  ring_out_commit;
 
-  // Set LANES on the design only when the lane count is given, so that the
-  // 8-lane bench leaves the design's parameters as they are.
-`ifdef TXS_LANES
-  txs_sampler #(
-    .LANES (LANES)
-  ) dut (
-`else
+  // The design takes its lane count from the same define
   txs_sampler dut (
-`endif
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .ring_clk        (ring_clk),
@@ -177,6 +172,9 @@ module txs_sampler_tb;
   logic [7:0]      cfg_file [0:MAX_CFG];
   logic [7:0]      beats_file [0:MAX_REQUESTS];
   logic            uses_beats = 1'b0;
+  logic [31:0]     rate_file [0:MAX_RATE];
+  logic            uses_rate = 1'b0;
+  int              rate_count = 0;
   logic            queue_timing = 1'b0;
   int              request_count = 0;
   int              fill_count = 0;
@@ -475,6 +473,21 @@ module txs_sampler_tb;
   int      previous_shown = -1;
   int      results_queued = 0;
 
+  // Luma carry chain as the request port sees it, at 12 lanes
+  logic        chain_open = 1'b0;
+  logic [23:0] chain_next = '0;
+  logic        held_last = 1'b0;
+  int          held_requests = 0;
+  int          tag_edges = 0;
+
+  // Request port rate in the windows of rate.hex
+  int          rate_cycles = 0;
+  int          rate_low = 0;
+  logic        rate_low_held = 1'b0;
+  int          rate_bubbles = 0;
+  int          rate_retries = 0;
+  int          rate_writes = 0;
+
   // Fill history for the chroma wait bound
   logic [1:0]  fill_cmd_history [3];
   logic [3:0]  fill_bank_history [3];
@@ -495,6 +508,38 @@ module txs_sampler_tb;
     endcase
     return {24'h0, 5'(number % 32), sx, 7'(number % 128), 7'(127 - number % 128), 16'hf000 | 16'(number % 4096)};
   endfunction
+
+  function automatic logic well_formed(input logic [63:0] data);
+    return data[34:30] <= 5'd23 && int'(data[34:30]) % SITES == 0;
+  endfunction
+
+  // Position {sy, sx, ty, tx} of the request three sites to the right
+  function automatic logic [23:0] successor(input logic [63:0] data);
+    if (data[34:30] == 5'd21) return {data[39:35], 5'd0, data[29:23], 7'(data[22:16] + 7'd1)};
+    return {data[39:35], 5'(data[34:30] + 5'd3), data[29:23], data[22:16]};
+  endfunction
+
+  function automatic logic in_rate_window();
+    if (!req_offer || req_offer_probe) return 1'b0;
+    for (int i = 0; i < rate_count; i++) begin
+      if (req_next > int'(rate_file[1 + i][31:16]) && req_next <= int'(rate_file[1 + i][15:0])) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // A luma bubble holds req_ready at 0 for one cycle. At 12 lanes the cycle
+  // after a request that does not continue is a gap of its own, and a bubble
+  // asked in it, or one that fell into it, follows at once.
+  task automatic end_rate_low();
+    int allowed;
+    allowed = rate_low_held ? 2 : 1;
+    if (rate_low > allowed) begin
+      fail($sformatf("req_ready low for %0d cycles in a rate window, at most %0d allowed", rate_low, allowed));
+    end
+    rate_bubbles += rate_low - (rate_low_held ? 1 : 0);
+    if (rate_low_held && rate_low == 2) rate_retries++;
+    rate_low = 0;
+  endtask
 
   task automatic board_push(input logic probe, input int index, input logic [15:0] tag);
     int slot;
@@ -778,6 +823,9 @@ module txs_sampler_tb;
       req_offer = 1'b0;
       fill_offer = 1'b0;
       chroma_wait_now = 0;
+      chain_open = 1'b0;
+      held_last = 1'b0;
+      rate_low = 0;
     end else begin
       if (in_reset) begin
         // Offer a malformed probe and the tag replay from the first cycle
@@ -794,6 +842,39 @@ module txs_sampler_tb;
           fail($sformatf("peak: no request accepted, req_valid %b req_ready %b", req_valid, req_ready));
         end
         if (board_fill > 0 && !out_fire) fail("peak: a cycle without a result beat");
+      end
+
+      // Time req_ready in the rate windows, where every request hits, takes one
+      // beat and is offered at once, and out_ready stays at 1
+      if (in_rate_window()) begin
+        rate_cycles++;
+        if (req_ready === 1'b0) begin
+          if (rate_low == 0) rate_low_held = held_last;
+          rate_low++;
+        end else if (rate_low > 0) begin
+          end_rate_low();
+        end
+        if (fill_fire && fill_cmd == 2'd0 && fill_addr[11] == 1'b0) rate_writes++;
+      end else if (rate_low > 0) begin
+        end_rate_low();
+      end
+
+      // Follow the luma carry chain. A request that does not continue the
+      // previous one holds req_ready at 0 in the next cycle.
+      if (held_last && req_ready !== 1'b0) begin
+        fail($sformatf("req_ready %b in the cycle after a request that does not continue the previous one",
+                       req_ready));
+      end
+      held_last = 1'b0;
+      if (req_fire) begin
+        held_last = LANES == 12 && !(chain_open && req_data[39:16] == chain_next);
+        if (held_last) held_requests++;
+        chain_open = well_formed(req_data);
+        chain_next = successor(req_data);
+      end
+      if (fill_fire && (fill_cmd == 2'd1 || fill_cmd == 2'd2)) begin
+        if (req_fire) tag_edges++;
+        chain_open = 1'b0;
       end
 
       // Note the edge that first shows each beat
@@ -896,6 +977,15 @@ module txs_sampler_tb;
       $readmemh({directory, "beats.hex"}, beats_file);
       if ($isunknown(beats_file[0]) || int'(beats_file[0]) != int'(exp_file[0])) begin
         fail("beats.hex missing or of another length");
+      end
+    end
+    if (uses_rate) begin
+      rate_file[0] = 'x;
+      $readmemh({directory, "rate.hex"}, rate_file);
+      rate_count = int'(rate_file[0]);
+      if ($isunknown(rate_file[0]) || rate_count < 1 || rate_count > MAX_RATE) begin
+        fail("rate.hex missing or out of range");
+        rate_count = 0;
       end
     end
     if (uses_alt) begin
@@ -1125,8 +1215,8 @@ module txs_sampler_tb;
              dropped, probe_count, fills_accepted, replays, ring_shifts, ring_commits);
     $display("        longest fill_ready low %0d cycles (bound %0d), longest chroma write wait %0d (bound %0d),",
              longest_fill_low, FILL_LOW_BOUND, longest_chroma_wait, CHROMA_WAIT_BOUND);
-    $display("        most results outstanding %0d, latency %0d to %0d cycles", longest_outstanding, latency_min,
-             latency_max);
+    $display("        most results outstanding %0d, latency %0d to %0d cycles, %0d requests held stage 1",
+             longest_outstanding, latency_min, latency_max, held_requests);
     $display("        %0d bench, %0d port and %0d ring errors", errors, port_errors, ring_errors);
     if (total == 0) begin
       $display("BENCH PASS");
@@ -1160,6 +1250,7 @@ module txs_sampler_tb;
                      test_name == "backpressure");
     uses_beats = (test_name == "uncontended" || test_name == "conflict");
     queue_timing = (test_name == "conflict");
+    uses_rate = (test_name == "fills");
     void'($urandom(17));
     load_vectors();
     start_up();
@@ -1200,6 +1291,18 @@ module txs_sampler_tb;
                vector_results);
       if (2 * results_queued < vector_results) begin
         fail($sformatf("only %0d of %0d results waited in the direction queue", results_queued, vector_results));
+      end
+    end
+    if (uses_rate) begin
+      $display("[%0t] rate windows: %0d cycles, %0d luma bubbles for %0d luma writes, %0d after a held request",
+               $realtime, rate_cycles, rate_bubbles, rate_writes, rate_retries);
+      if (rate_bubbles == 0 || rate_bubbles > rate_writes) begin
+        fail($sformatf("%0d luma bubbles in the rate windows for %0d luma writes", rate_bubbles, rate_writes));
+      end
+      if (LANES == 12 && rate_retries == 0) fail("no luma bubble in or right after a stage 1 gap");
+      $display("[%0t] %0d tag commands accepted with a request", $realtime, tag_edges);
+      if (tag_edges < TAG_EDGES_MIN) begin
+        fail($sformatf("%0d tag commands accepted with a request, at least %0d needed", tag_edges, TAG_EDGES_MIN));
       end
     end
     if (test_name == "peak") begin
