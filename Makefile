@@ -13,7 +13,7 @@ LANE_DEFINE = $(if $(filter 8,$(LANES)),,-DTXS_LANES=$(LANES))
 RTL_LIST = rtl/files.f
 FUNC_SDC = constraints/txs_sampler_func.sdc
 SHIFT_SDC = constraints/txs_sampler_shift.sdc
-FLOW_COMMON = flow/config.tcl flow/common.tcl $(FUNC_SDC)
+FLOW_COMMON = flow/config.tcl $(wildcard flow/config_l$(LANES).tcl) flow/common.tcl $(FUNC_SDC)
 SIGNOFF_CONFIG = signoff/$(BLOCK).toml
 SIGNOFF_LIMITS = signoff/$(BLOCK).limits.toml
 

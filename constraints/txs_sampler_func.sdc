@@ -28,12 +28,14 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # Port drivers and loads. While the layout flow repairs, it sets
-# ::boundary_edge to the slowest edge of the timing views and times the data
-# inputs with that edge in place of the driver, so that the ports keep their
-# margin at every edge that the views allow.
+# ::boundary_edge to the slowest edge of the timing views and times setup on
+# the data inputs with that edge in place of the driver, so that the ports
+# keep their margin at every edge that the views allow. Hold then takes a
+# step edge, which arrives earlier than the driver's.
 if {[info exists ::boundary_edge]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {core_clk ring_clk}]
-    set_input_transition $::boundary_edge [all_inputs -no_clocks]
+    set_input_transition -max $::boundary_edge [all_inputs -no_clocks]
+    set_input_transition -min 0 [all_inputs -no_clocks]
 } else {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }

@@ -286,6 +286,36 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+
+# Lend clock time to the input port paths that repair leaves short of the
+# margin. Such a path is launched outside the block, so only its capture
+# clock can give it time: the register gets one more buffer on its clock pin
+# where every path that it launches keeps far more slack than that costs.
+set lent {}
+foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 200 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+    if {[$path_end slack] * 1e12 >= $setup_margin} break
+    set name [get_full_name [get_cells -of_objects [$path_end pin]]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"} continue
+    if {[string match ICG* [[$inst getMaster] getName]] || $name in $lent} continue
+    set launched [find_timing_paths -from [get_cells -of_objects [$path_end pin]] -path_delay max -group_path_count 1]
+    if {[llength $launched] && [[lindex $launched 0] slack] * 1e12 < $port_skew_keep} {
+        puts [format "cts: %s short by %.1f ps, but its own paths keep only %.1f ps" $name \
+            [expr {$setup_margin - [$path_end slack] * 1e12}] [expr {[[lindex $launched 0] slack] * 1e12}]]
+        continue
+    }
+    insert_buffer -buffer_cell $port_skew_buffer -load_pins [get_pins $name/CLK] \
+        -buffer_name clkbuf_skew_[llength $lent] -net_name clknet_skew_[llength $lent]
+    puts [format "cts: clock of %s delayed by one %s, its port path short by %.1f ps" $name $port_skew_buffer \
+        [expr {$setup_margin - [$path_end slack] * 1e12}]]
+    lappend lent $name
+}
+if {[llength $lent]} {
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

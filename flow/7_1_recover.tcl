@@ -421,74 +421,80 @@ proc try_removal {cell} {
     return 0
 }
 
-set hold_buffers {}
-set setup_buffers {}
-foreach cell [get_cells *] {
-    if {![get_property $cell is_buffer] || ![changeable $cell]} continue
-    set name [get_full_name $cell]
-    if {[string match hold* $name]} { lappend hold_buffers $cell }
-    if {[regexp {^(rebuffer|split)} $name]} { lappend setup_buffers $cell }
-}
-puts "recover: buffer removal, [llength $hold_buffers] hold and [llength $setup_buffers] setup buffers"
-
-# Time the removals on wires estimated from the placement, each pin's slack
-# shifted by its offset from the extracted slack. A buffer that is put back
-# then gets exactly its old estimate, where the extracted wires of its nets
-# would be lost.
-set extracted {}
-foreach cell [concat $hold_buffers $setup_buffers] {
-    foreach pin [concat [removal_pins $cell] [check_pins $cell]] {
-        if {![dict exists $extracted $pin]} { dict set extracted $pin [worst_slacks [list $pin]] }
+# Remove the repair buffers that the slack no longer needs, where the
+# configuration allows it
+if {$recover_buffers} {
+    set hold_buffers {}
+    set setup_buffers {}
+    foreach cell [get_cells *] {
+        if {![get_property $cell is_buffer] || ![changeable $cell]} continue
+        set name [get_full_name $cell]
+        if {[string match hold* $name]} { lappend hold_buffers $cell }
+        if {[regexp {^(rebuffer|split)} $name]} { lappend setup_buffers $cell }
     }
-}
-estimate_parasitics -placement
-dict for {pin slacks} $extracted {
-    lassign $slacks setup hold
-    lassign [worst_slacks [list $pin]] setup_estimate hold_estimate
-    dict set offsets $pin [list [expr {$setup - $setup_estimate}] [expr {$hold - $hold_estimate}]]
-}
-report_step estimated 0
-set hold_buffers [lmap cell $hold_buffers { list $cell [lindex [worst_slacks [removal_pins $cell]] 1] }]
-set setup_buffers [lmap cell $setup_buffers { list $cell [lindex [worst_slacks [removal_pins $cell]] 0] }]
+    puts "recover: buffer removal, [llength $hold_buffers] hold and [llength $setup_buffers] setup buffers"
 
-# Hold buffers, the most hold slack first
-set removed 0
-set shrunk 0
-set tried 0
-foreach entry [lsort -real -decreasing -index 1 $hold_buffers] {
-    set cell [lindex $entry 0]
-    set name [get_full_name $cell]
-    if {![try_removal $cell]} {
-        set cell [get_cells $name]
-        set master [get_property $cell ref_name]
-        set pins [check_pins $cell]
-        lassign [worst_slacks $pins] setup hold
-        foreach size [smaller_masters $master] {
-            change_cell $cell $size
-            if {[keeps_slack $pins $setup $hold]} { incr shrunk; break }
-            replace_cell $cell $master
+    # Time the removals on wires estimated from the placement, each pin's slack
+    # shifted by its offset from the extracted slack. A buffer that is put back
+    # then gets exactly its old estimate, where the extracted wires of its nets
+    # would be lost.
+    set extracted {}
+    foreach cell [concat $hold_buffers $setup_buffers] {
+        foreach pin [concat [removal_pins $cell] [check_pins $cell]] {
+            if {![dict exists $extracted $pin]} { dict set extracted $pin [worst_slacks [list $pin]] }
         }
-    } else {
-        incr removed
     }
-    if {[incr tried] % 1000 == 0} { puts "recover: hold buffers, $tried tried, $removed removed, $shrunk shrunk" }
-}
-report_step hold_buffers [expr {$removed + $shrunk}]
+    estimate_parasitics -placement
+    dict for {pin slacks} $extracted {
+        lassign $slacks setup hold
+        lassign [worst_slacks [list $pin]] setup_estimate hold_estimate
+        dict set offsets $pin [list [expr {$setup - $setup_estimate}] [expr {$hold - $hold_estimate}]]
+    }
+    report_step estimated 0
+    set hold_buffers [lmap cell $hold_buffers { list $cell [lindex [worst_slacks [removal_pins $cell]] 1] }]
+    set setup_buffers [lmap cell $setup_buffers { list $cell [lindex [worst_slacks [removal_pins $cell]] 0] }]
 
-# Setup and split buffers, the most setup slack first. Only those on short
-# nets go, because the estimate of a long net that loses its repeater missed
-# by some 90 ps once the net was routed.
-set setup_buffer_span 15.0
-set removed 0
-set tried 0
-foreach entry [lsort -real -decreasing -index 1 $setup_buffers] {
-    lassign $entry cell setup
-    if {$setup < $setup_floor} break
-    if {[merged_span $cell] > $setup_buffer_span} continue
-    incr removed [try_removal $cell]
-    if {[incr tried] % 1000 == 0} { puts "recover: setup buffers, $tried tried, $removed removed" }
+    # Hold buffers, the most hold slack first
+    set removed 0
+    set shrunk 0
+    set tried 0
+    foreach entry [lsort -real -decreasing -index 1 $hold_buffers] {
+        set cell [lindex $entry 0]
+        set name [get_full_name $cell]
+        if {![try_removal $cell]} {
+            set cell [get_cells $name]
+            set master [get_property $cell ref_name]
+            set pins [check_pins $cell]
+            lassign [worst_slacks $pins] setup hold
+            foreach size [smaller_masters $master] {
+                change_cell $cell $size
+                if {[keeps_slack $pins $setup $hold]} { incr shrunk; break }
+                replace_cell $cell $master
+            }
+        } else {
+            incr removed
+        }
+        if {[incr tried] % 1000 == 0} { puts "recover: hold buffers, $tried tried, $removed removed, $shrunk shrunk" }
+    }
+    report_step hold_buffers [expr {$removed + $shrunk}]
+
+    # Setup and split buffers, the most setup slack first. Only those on short
+    # nets go, because the estimate of a long net that loses its repeater missed
+    # by some 90 ps once the net was routed.
+    set setup_buffer_span 15.0
+    set removed 0
+    set tried 0
+    foreach entry [lsort -real -decreasing -index 1 $setup_buffers] {
+        lassign $entry cell setup
+        if {$setup < $setup_floor} break
+        if {[merged_span $cell] > $setup_buffer_span} continue
+        incr removed [try_removal $cell]
+        if {[incr tried] % 1000 == 0} { puts "recover: setup buffers, $tried tried, $removed removed" }
+    }
+    report_step setup_buffers $removed
+} else {
+    puts "recover: buffer removal left out in this configuration"
 }
-report_step setup_buffers $removed
 
 # Legalize the resized and restored cells, take the wires off every net
 # whose pins changed, moved or changed footprint, and route those nets again.

@@ -1,8 +1,8 @@
 # Perdita-TXS layout settings
 
 # Design and kit. LANES selects the block: the planned 8 lanes, or the
-# 12-lane derivative with its own outline and build folder; the settings that
-# differ stand at the end of this file.
+# 12-lane derivative with its own outline and build folder, whose settings
+# that differ stand in flow/config_l12.tcl.
 set design txs_sampler
 set lanes [expr {[info exists env(LANES)] ? $env(LANES) : 8}]
 if {$lanes ni {8 12}} { error "config: no layout settings for $lanes lanes" }
@@ -192,6 +192,11 @@ set clock_wire_layer M5
 # sign-off's on the worst 300 hold ends at FF (make hold-correlation on the
 # 1.2 layout, run r20), and the sign-off is to keep 3 ps.
 set hold_margin 8
+# A register that captures an input port path which repair leaves short of
+# the setup margin gets its clock through one more buffer (about 15 ps at
+# SS), where the paths that it launches keep at least port_skew_keep ps
+set port_skew_buffer BUFx4_ASAP7_75t_L
+set port_skew_keep 60
 
 # Routing
 set routing_adjustment 0.25
@@ -203,20 +208,14 @@ set eco_setup_margin 12
 set eco_area_per_period 20
 set eco_hold_margin 8
 
+# Recovery stage: downsizing and threshold swaps always, and the removal of
+# repair buffers where set. The removal times on estimated wires, which the
+# routed result can miss by more than the margins in a crowded block.
+set recover_buffers 1
+
 # Final stage
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 set physical_cells [concat $tap_master $filler_cells]
 
-# 12 lanes
-# The outline is fixed from the 12-lane synthesis at the same 62% and 1.6 : 1:
-# 16,073.8 um2 of cells and 8,426.9 um2 of SRAMs give 39,517.3 um2, a core of
-# 252.288 x 156.870 um and a die of 254.448 x 159.030 um. Scan keeps its 32
-# chains, which the ports fix, so each chain is longer.
-if {$lanes == 12} {
-    set frozen_core {252.288 156.870}
-    set window_region_west 90.0
-    set window_region_south 45.0
-    set window_region_width 24.0
-    set window_region_height 66.0
-    set scan_chain_limit 800
-}
+# The settings of the 12-lane block that differ
+if {$lanes == 12} { source flow/config_l12.tcl }
