@@ -11,7 +11,8 @@ site covers, filters them with programmable coefficients, adds a luma-guided
 detail correction and returns one result beat of ``LANES`` pixels.
 
 The block is one flat hard macro in ASAP7, closed at 1.35 GHz at the slow
-corner (SS, 0.63 V, 100 C). This document defines every bit that can be seen at
+corner (SS, 0.63 V, 100 C), and is laid out at 8 lanes and, as a second
+macro, at 12 lanes. This document defines every bit that can be seen at
 the ports. The reference model in ``model/txs_model.py`` follows it, and
 :doc:`interface` gives the port-level rules in the form that the testbench
 checks.
@@ -26,7 +27,8 @@ Parameters
      - Value
      - Meaning
    * - ``LANES``
-     - 8, also defined at 4 and 12
+     - 8 or 12, also defined at 4; the design takes it from the define
+       ``TXS_LANES`` (default 8)
      - output pixels per result beat
    * - ``SITES``
      - ``LANES / 4``
@@ -36,8 +38,8 @@ Parameters
      - window file read ports
 
 Lane ``l`` serves site ``s = l / 4`` and output phase ``p = l mod 4``, with
-``p = 2 dy + dx``. The planned size is 8 lanes, and only that size is laid out
-(see Floorplan). The rules below define every size, and the table gives the
+``p = 2 dy + dx``. The planned size is 8 lanes. The 8-lane and 12-lane sizes
+are laid out (see Floorplan). The rules below define every size, and the table gives the
 values that follow from them.
 
 .. list-table:: Sizes
@@ -705,7 +707,7 @@ continue, which gives the 10 port cycles above the 220 requests. The 12-lane
 workload is a variant of the 8-lane one that drops the sites at the row ends
 that do not fill a whole request. By these rules the workload keeps above
 half of peak at every size, as the table shows, and the sign-off checks it at
-8 lanes.
+8 and 12 lanes.
 
 Clocks and resets
 =================
@@ -755,7 +757,7 @@ which both clock ports carry the 100 MHz scan clock. ``test_mode`` takes the
 gates of the ready and valid ports from the reset pins and holds the logic out
 of reset, since scan shift loads every flop through its scan input. There are 32 chains
 (``scan_in[i]`` to ``scan_out[i]``): chains 0 to 29 on ``core_clk`` and 30 to
-31 on ``ring_clk``, each of at most 600 flops. Clock gates sit on every
+31 on ``ring_clk``, each of at most 600 flops at 8 lanes and 800 at 12. Clock gates sit on every
 pipeline stage, window file entry, lane and ring group, on the write data of
 each bank channel and on the control registers of the fetch, the fill control
 and the result buffer, with their test enable on ``scan_en``.
@@ -834,20 +836,50 @@ ports' worst slack with ideal clocks was 12 to 42 ps in this region, against
 -11 to 25 ps with the window file placed freely and 12 to 28 ps in a 28 x 28 um
 region at the lanes' north-east corner (run record ``r08``).
 
-Other lane counts
+The 12-lane block
 -----------------
 
-The outline and the layout are made for 8 lanes only. The sizes of 4 and 12
-lanes are defined in this document, built from the same RTL and checked by
-the testbench, but not laid out. At 12 lanes the window file drives nine read
-ports of 60 bits (540 wires, against 360 at 8 lanes) into a lane array about
-1.5 times as wide. The synthesis gives 15,934 um2 of standard cells at 12
-lanes against 11,167 um2 at 8 (``make synth`` with ``LANES=12`` and
-``LANES=8``, less the 8,427 um2 of the SRAMs). At the starting utilization of
-62% that needs a core of 39,290 um2, 23% more than the outline above, which
-would hold it only at 76%. The one-cycle window file read of stage 11 has not
-been timed over the longer wires. 12 lanes therefore needs a new outline and
-its own timing closure before it can be laid out.
+The 12-lane block is a second hard macro from the same RTL and flow. Its
+outline is sized by the same rule from its own synthesis: 16,074 um2 of
+standard cells and the same 8,427 um2 of SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - core area, (16,074 + 8,427) / 0.62
+     - 39,517 um2
+   * - core, 1.6 : 1 with the margin, on whole rows and sites
+     - 252.288 x 156.870 um (581 rows)
+   * - die, with a 1.08 um margin
+     - 254.448 x 159.030 um, 40,465.9 um2
+
+The SRAM array, the pin edges and the layers are those of the 8-lane block.
+The array keeps its size, so the logic fills the west 165 um and the strip
+south of the array is 30 um deep, where the third gradient unit finds room
+beside the other two. The window file drives nine read ports of 60 bits
+into twelve lanes and has 4,436 cells (710 um2) at synthesis.
+
+.. list-table:: Window file region at 12 lanes
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - region, core coordinates
+     - x = 90 to 114 um, y = 45 to 111 um (24 x 66 um)
+   * - fill at synthesis
+     - 710 um2 of 1,584 um2 (45%), at most 65%
+
+The region keeps the 8-lane shape and its place at mid-height west of the
+fetch, scaled to the larger file and logic. At global placement the
+farthest tap register of each read port stands 77 um from the region
+(64 um at 8 lanes), and after the placement's repair every read port keeps
+49 to 70 ps of slack with ideal clocks, as at 8 lanes (run record ``r19``).
+
+Scan keeps its 32 chains, which the ports fix, so the chains at 12 lanes
+hold up to 800 flops. The block at 4 lanes is defined in this document,
+built from the same RTL and checked by the testbench, but not laid out.
 
 Layers and power
 ----------------
