@@ -10,6 +10,7 @@ BLOCK = $(if $(filter 8,$(LANES)),$(DESIGN),$(DESIGN)_l$(LANES))
 BUILD = build/$(BLOCK)
 # The RTL and the testbench take the lane count from this define
 LANE_DEFINE = $(if $(filter 8,$(LANES)),,-DTXS_LANES=$(LANES))
+PICTURE = doc/$(if $(filter 8,$(LANES)),layout,layout_l$(LANES)).png
 RTL_LIST = rtl/files.f
 FUNC_SDC = constraints/txs_sampler_func.sdc
 SHIFT_SDC = constraints/txs_sampler_shift.sdc
@@ -239,7 +240,6 @@ update-views: $(VIEWS)/$(BLOCK).lef
 
 # Picture of the final layout for the documents: units in their own colours,
 # SRAMs, the window file region, pins and the M7 bands, without wires
-PICTURE = doc/$(if $(filter 8,$(LANES)),layout,layout_l$(LANES)).png
 $(PICTURE): $(BUILD)/6_final.odb flow/picture.py
 	$(PIN) $(PYTHON_EXE) flow/picture.py --def $(BUILD)/6_final.def $(addprefix --lef ,$(GDS_LEFS)) --out $@ \
 	    2>&1 | tee $(BUILD)/picture.log
