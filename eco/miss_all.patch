@@ -206,7 +206,7 @@ diff -ruN a/rtl/txs_cfg_core.sv b/rtl/txs_cfg_core.sv
 diff -ruN a/rtl/txs_sampler.sv b/rtl/txs_sampler.sv
 --- a/rtl/txs_sampler.sv
 +++ b/rtl/txs_sampler.sv
-@@ -127,6 +127,7 @@
+@@ -128,6 +128,7 @@
    logic [1:0][79:0][7:0]  cfg_coef;
    logic [1:0][5:0]        cfg_gain;
    logic [1:0][15:0]       threshold;
@@ -214,7 +214,7 @@ diff -ruN a/rtl/txs_sampler.sv b/rtl/txs_sampler.sv
    logic                   lanes_done;
    logic                   lanes_done_set;
    logic                   credit_return;
-@@ -409,7 +410,8 @@
+@@ -411,7 +412,8 @@
      .set_pointer        (set_pointer),
      .cfg_coef           (cfg_coef),
      .cfg_gain           (cfg_gain),
@@ -224,7 +224,7 @@ diff -ruN a/rtl/txs_sampler.sv b/rtl/txs_sampler.sv
    );
  
    // Fetch chroma, filter and return results
-@@ -449,6 +451,7 @@
+@@ -451,6 +453,7 @@
      .inv_slot          (inv_slot),
      .cfg_coef          (cfg_coef),
      .cfg_gain          (cfg_gain),

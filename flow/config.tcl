@@ -149,8 +149,9 @@ set unbuffered_ports {core_clk ring_clk scan_en test_mode}
 set setup_margin 5
 # Every stage that repairs or recovers times the port paths 10 ps inside their
 # budgets, with the data inputs driven by an 80 ps edge, the slowest that the
-# timing views tabulate. The ports then keep at least 10 ps of setup at SS at
-# any edge that the views allow (the integration notes, section Timing views).
+# integration notes allow at the block's pins. The ports then keep at least
+# 10 ps of setup at SS at any such edge (the integration notes, section Timing
+# views).
 set port_margin 10
 set port_edge 80
 
@@ -193,8 +194,9 @@ set clock_wire_layer M5
 # 1.2 layout, run r20), and the sign-off is to keep 3 ps.
 set hold_margin 8
 # A register that captures an input port path which repair leaves short of
-# the setup margin gets its clock through one more buffer (about 15 ps at
-# SS), where the paths that it launches keep at least port_skew_keep ps
+# the setup margin gets its clock through one more buffer (28 ps at SS and
+# 16 ps at FF on the 12-lane layout), where the paths that it launches keep
+# at least port_skew_keep ps
 set port_skew_buffer BUFx4_ASAP7_75t_L
 set port_skew_keep 60
 

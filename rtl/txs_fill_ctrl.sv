@@ -8,6 +8,7 @@ module txs_fill_ctrl #(
   input  logic              scan_en,
   input  logic              fill_valid,
   output logic              fill_ready,
+  output logic              tag_accept,
   input  logic [63:0]       fill_data,
   input  logic [11:0]       fill_addr,
   input  logic [1:0]        fill_cmd,
@@ -298,6 +299,10 @@ module txs_fill_ctrl #(
       bubble_wait <= (bubble_wait | luma_bubble) & ~luma_flush;
     end
   end
+
+  // Tell the luma carry of a tag command taken at the port. The logic's own
+  // acceptance keeps the asynchronous reset gate of fill_ready out of it.
+  assign tag_accept = accept & (fill_cmd[1] ^ fill_cmd[0]);
 
   // Hold requests while a tag command waits to take effect
   assign tag_wait = (accept & (fill_cmd[1] ^ fill_cmd[0])) |

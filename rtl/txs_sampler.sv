@@ -51,6 +51,7 @@ module txs_sampler #(
   logic                   request_continues;
   logic                   bubble;
   logic                   tag_accept;
+  logic                   fill_tag_accept;
   logic                   request_held;
 
   logic [3:0]             tag_valid;
@@ -285,7 +286,7 @@ module txs_sampler #(
 
   // Keep column 0 of the luma window at 12 lanes
   if (SITES == 3) begin : g_carry
-    assign tag_accept = fill_valid & fill_ready & (fill_cmd[1] ^ fill_cmd[0]);
+    assign tag_accept = fill_tag_accept;
 
     txs_luma_carry u_luma_carry (
       .clk          (core_clk),
@@ -334,6 +335,7 @@ module txs_sampler #(
     .scan_en           (scan_en),
     .fill_valid        (fill_valid),
     .fill_ready        (fill_ready),
+    .tag_accept        (fill_tag_accept),
     .fill_data         (fill_data),
     .fill_addr         (fill_addr),
     .fill_cmd          (fill_cmd),
