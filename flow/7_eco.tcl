@@ -8,6 +8,19 @@ read_stage 5_route {slow fast}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Time setup with the test controls held at 0, as the final reports and the
+# sign-off hold them, because some cells take slower arcs under those
+# constants, and hold with them free, so that the scan paths keep their hold
+# buffers. On a 12-lane layout setup timed with the controls free read
+# 9.7 ps where they held at 0 read -4.7 ps.
+proc test_controls {state} {
+    if {$state eq "held"} {
+        set_case_analysis 0 [get_ports {scan_en test_mode}]
+    } else {
+        unset_case_analysis [get_ports {scan_en test_mode}]
+    }
+}
+
 # Time both corners on extracted wires. The constraints are read again on
 # them, as sign-off reads them, since the port delays hang on the register
 # nearest the clock's mean arrival, which the extracted tree moves; the SPEF
@@ -21,7 +34,9 @@ proc time_extracted {spef} {
     set_propagated_clock [all_clocks]
     read_spef $spef
     file delete $spef
+    test_controls held
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    test_controls free
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     puts [format "eco: extracted setup %.1f ps, hold %.1f ps" $setup $hold]
     return [list $setup $hold]
@@ -30,9 +45,11 @@ proc time_extracted {spef} {
 # Take out any fill, so that new and resized cells find room
 remove_fillers
 lassign [time_extracted $build_dir/7_eco_before.spef] setup hold
+test_controls held
 report_checks -path_delay max -digits 1 -format full_clock
-report_checks -path_delay min -digits 1 -format full_clock
 report_paths_by_group 200
+test_controls free
+report_checks -path_delay min -digits 1 -format full_clock
 
 # Leave the routed database as it is where both margins hold and every
 # switching port has its buffer
@@ -72,7 +89,9 @@ repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 # Price area low against the last picoseconds, which the default price leaves
 # unrepaired once the room looks costly
 set_opt_config -area_per_period $eco_area_per_period
+test_controls held
 repair_timing -setup -setup_margin $eco_setup_margin
+test_controls free
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -118,6 +137,8 @@ set faults [check_wiring]
 if {$faults} { error "eco: $faults wiring faults after routing" }
 
 lassign [time_extracted $build_dir/7_eco_after.spef] setup hold
+test_controls held
 report_paths_by_group 200
+test_controls free
 report_vt_mix
 write_stage 7_eco
