@@ -855,6 +855,10 @@ standard cells and the same 8,427 um2 of SRAMs.
    * - die, with a 1.08 um margin
      - 254.448 x 159.030 um, 40,465.9 um2
 
+The outline was fixed from that synthesis ahead of the layout. The luma
+carry's change of release 1.3 (see the README, section RTL freeze) gives
+16,146 um2, so the layout starts at 62.1% of this core.
+
 The SRAM array, the pin edges and the layers are those of the 8-lane block.
 The array keeps its size, so the logic fills the west 165 um and the strip
 south of the array is 30 um deep, where the third gradient unit finds room

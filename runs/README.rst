@@ -161,3 +161,35 @@ modes and every corner; the layout figures are the sign-off's where it ran.
      - 0
      - 0 (router), 0 (deck)
      - 13,413
+   * - ``r19`` 12-lane outline and floorplan: synthesis, floorplan, global placement and the read ports' reach
+     - placement (ideal clocks)
+     - +22.6
+     - 0
+     - +22.2
+     - none
+     - none
+     - 16,074 at the floorplan
+   * - ``r20`` hold slack of the flow against the sign-off's, on the 1.2 layout
+     - analysis of the final layout
+     - +15.8
+     - 0
+     - +0.6
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,413
+   * - ``r21`` release 1.3 layouts, 8 lanes: whole sign-off
+     - final, GDS, views, sign-off (SIGNOFF PASS), own checks
+     - +15.6
+     - 0
+     - +5.3
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,477
+   * - ``r21`` release 1.3 layouts, 12 lanes: first layouts, crossings and memory failures, final layout and sign-off
+     - final, GDS, views, sign-off (SIGNOFF PASS), own checks
+     - +12.5
+     - 0
+     - +6.8
+     - 0
+     - 0 (router), 0 (deck)
+     - 19,172

@@ -83,25 +83,113 @@ Result
      - 12 lanes
    * - setup, hold slack, functional mode
      - +12.1 ps, +8.1 ps
-     - +12.0 ps, +8.1 ps
+     - +7.2 ps, +8.0 ps
    * - recovery: area, SS leakage before and after
      - 13,618.4 to 13,477.4 um2, 1.353 to 1.026 mW
-     - 19,264.5 to 19,100.3 um2, 2.298 to 1.792 mW
+     - 19,327.6 to 19,172.4 um2, 2.194 to 1.803 mW
    * - utilization after routing
-     - 69%
-     - 70%
+     - 69.2%
+     - 70.1%
    * - routed wire
      - 631,674 um
-     - 1,039,789 um
+     - 1,056,934 um
    * - threshold mix (LVT, SLVT, RVT)
      - 22.3%, 12.7%, 65.0%
-     - 24.9%, 15.3%, 59.8%
+     - 26.0%, 14.6%, 59.4%
    * - ``scan_en`` settle at SS, FF (trees stage)
      - 423.1 ps, 277.9 ps
-     - 461.8 ps, 317.5 ps
+     - 482.1 ps, 324.7 ps
    * - flow gate
      - 41 passed, 0 failed
      - 41 passed, 0 failed
 
 Both routed with no router violation. The 8-lane block's LEF and pin order
-came out identical to release 1.2's.
+came out identical to release 1.2's. The 12-lane column is the final
+12-lane layout, after the luma carry's change and the change stage's fix
+below: its synthesis gives 104,111 cells and 16,145.6 um2, so the outline
+fixed in run ``r19`` starts at 62.1%. On this layout no input port path was
+short at the clock tree stage, so no clock buffer was lent. After the
+change stage's fix the 8-lane block was built again from the change stage
+on: its final DEF and netlist are byte-identical to the ones signed off
+above.
+
+Sign-off
+========
+
+The 8-lane block's whole sign-off on this layout (``signoff run
+signoff/txs_sampler.toml -j 6 --record``) ended in SIGNOFF PASS::
+
+    figures: ... cell_area_um2=13477 wire_length_um=6.3167e+05 power_mw=54.635 period_ns=0.7407
+             setup_slack_ns=0.015563 hold_slack_ns=0.005306 ...
+    SIGNOFF PASS txs_sampler: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The worst hold is +5.3 ps at FF, against +0.6 ps in release 1.2, so the
+sign-off keeps the 3 ps that the flow's 8 ps margin aims to leave (run
+``r20``). ``make own-checks`` passed: 32 chains shifted, no control output
+unknown after reset, and the layout figures within every limit, with the
+clock skew as the one listed miss.
+
+The first 12-lane sign-off failed its crossings check::
+
+    FAIL  crossings    5 of 6 items passed, 154 s
+        fail reset/core_rst_n: core_rst_n to u_req_in.g_carry.chain_open: stage 1 of 2
+        (u_req_in.g_carry.chain_open) must feed one flip-flop of its own clock and nothing else
+
+The luma carry ended its chain on a tag command that it told from the
+fill port's handshake, ``fill_valid & fill_ready``, and ``fill_ready`` is
+gated by the reset synchronizer's asynchronously asserted output, so the
+reset pin reached the ``chain_open`` register without a clock. The fill
+control's own acceptance is qualified by the synchronous logic reset
+instead; the carry now takes a tag command from it (``tag_accept`` of the
+fill control). The difference lies in the one cycle after the reset pin
+falls, where the logic reset clears the register at the next edge either
+way, so the ports see no change. The 8-lane synthesized netlist is
+byte-identical with this change.
+
+The same run was then killed for memory at its tenth check: the sign-off's
+own process held 25.8 GB when the kernel stopped it, while other jobs ran
+beside it. The 12-lane sign-off therefore runs with the machine to itself.
+
+Change stage timing
+===================
+
+The 12-lane layout after the carry's change reached the recovery stage
+with -4.7 ps of setup, although the change stage had reported +9.7 ps at
+its end::
+
+    eco: extracted setup 9.7 ps, hold 8.1 ps
+    recover: extracted setup -4.7 ps, hold 8.1 ps
+    u_back.g_lane[6].u_lane.tap_cb[19]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_SL)  988.12  992.87   -4.74 (VIOLATED)
+
+The change stage timed and repaired setup with ``scan_en`` and
+``test_mode`` free, and the recovery stage, the final reports and the
+sign-off hold them at 0, under which the scan flops take other setup arcs.
+Release 1.2 had already moved the recovery stage to the held controls for
+the same reason. Fix: the change stage now times and repairs setup with the
+test controls held at 0, and hold with them free.
+
+12-lane sign-off
+================
+
+On the final 12-lane layout the whole sign-off, run alone on the machine
+(``signoff run signoff/txs_sampler_l12.toml -j 3 --record``, 78 minutes),
+ended in SIGNOFF PASS::
+
+    figures: bench_mixed_edge_pct_of_peak=75 ... bench_uncontended_latency_cycles=16 bench_peak_pct_of_peak=100
+             synth_cells=1.041e+05 die_area_um2=40465 core_area_um2=39576 cell_area_um2=19172
+             wire_length_um=1.0569e+06 power_mw=55.908 period_ns=0.7407 setup_slack_ns=0.012509
+             hold_slack_ns=0.006822 ...
+    SIGNOFF PASS txs_sampler_l12: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The crossings check passes with the carry's change. The static drop is
+0.43% on VDD and 0.50% on VSS at 55.9 mW on the workload, with the typical
+SRAM Liberty and 3 mW charged to each SRAM (an estimate). Coverage reached
+100% of lines and 99.6% of branches, and the mutant check caught 27 of 30
+and 20 of 20. ``make own-checks LANES=12`` passed: 32 chains of up to 744
+flops shifted, no control output unknown after reset, and the layout
+figures within every limit, with the clock skew (41.8 ps at SS) as the one
+listed miss.
+
+Not run in this record: ``make signoff`` from a clean clone, the
+``--release`` runs of either block, and the 8-lane metal-only change's
+sign-off on the new layout.

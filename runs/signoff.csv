@@ -35,3 +35,21 @@ txs_sampler_eco,setup_slack_ns,0.015831
 txs_sampler_eco,synth_cells,71307
 txs_sampler_eco,timed_endpoints,73277
 txs_sampler_eco,wire_length_um,642924
+txs_sampler_l12,bench_mixed_edge_pct_of_peak,75
+txs_sampler_l12,bench_peak_pct_of_peak,100
+txs_sampler_l12,bench_uncontended_latency_cycles,16
+txs_sampler_l12,bench_workload_end_ns,1372
+txs_sampler_l12,bench_workload_start_ns,1157
+txs_sampler_l12,cell_area_um2,19172.4
+txs_sampler_l12,core_area_um2,39576.4
+txs_sampler_l12,die_area_um2,40464.9
+txs_sampler_l12,excepted_endpoints,5352
+txs_sampler_l12,exceptions,20
+txs_sampler_l12,hold_slack_ns,0.006822
+txs_sampler_l12,max_delays_ns,14.7407
+txs_sampler_l12,period_ns,0.7407
+txs_sampler_l12,power_mw,55.9079
+txs_sampler_l12,setup_slack_ns,0.012509
+txs_sampler_l12,synth_cells,104099
+txs_sampler_l12,timed_endpoints,94600
+txs_sampler_l12,wire_length_um,1.05693e+06
