@@ -503,6 +503,14 @@ trace:
 
 # ---- Repair trace: end ----
 
+# The window file read ports' reach on a placed database: the farthest tap
+# register of each port from the region, and the worst path's slack and
+# wire delay at SS (run r19). REACH_STAGE names the stage.
+REACH_STAGE ?= 3_1_place
+.PHONY: read-port-reach
+read-port-reach: $(BUILD)/$(REACH_STAGE).odb
+	STAGE=$(REACH_STAGE) $(LAYOUT) scripts/read_port_reach.tcl 2>&1 | tee $(BUILD)/read_port_reach.log | grep "^reach:"
+
 # ---- Hold correlation: begin ----
 
 # The flow's hold slack at FF against the sign-off's, end by end. Two layout
