@@ -65,12 +65,12 @@ lanes around them, the result buffer against the west pins and the three
 gradient units between the luma banks and the lanes, and under the array,
 where the rows are deeper than at 8 lanes.
 
-The estimate that decided the region: ``scripts/read_port_reach.tcl`` on
-the placed database follows each read port from its select registers to
-the lanes' tap registers, gives the farthest tap register's distance from
-the region, and times the worst path and the path to that register at SS on
-the placement's wire estimate, with the share of the delay spent in wire
-(at the input pins). After global placement, before repair::
+The estimate that decided the region: ``make read-port-reach``
+(``scripts/read_port_reach.tcl``) on the placed database follows each read
+port from its select registers to the lanes' tap registers, gives the
+farthest tap register's distance from the region, and times the worst path
+and the path to that register at SS on the placement's wire estimate, with
+the share of the delay spent in wire (at the input pins). After global placement, before repair::
 
     8 lanes:  6 ports, 640 to 645 tap registers each, farthest 64.0 um from the region;
               worst path slack -24.6 to +16.5 ps, 18 to 60 ps of it wire
