@@ -300,9 +300,13 @@ signoff:
 	$(MAKE) spare-eco-signoff LANES=8
 	$(MAKE) block-signoff LANES=12
 
+# RELEASE=1 applies the release bars to both blocks' sign-offs, so that each
+# is also the block's release run; the change stage's sign-off keeps the
+# normal bars, since runs/signoff.csv records the blocks, not the change.
+RELEASE ?=
 block-signoff:
 	$(MAKE) final gds views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RELEASE)),--release)
 	$(MAKE) own-checks
 
 tool-versions:
