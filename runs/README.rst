@@ -193,3 +193,27 @@ modes and every corner; the layout figures are the sign-off's where it ran.
      - 0
      - 0 (router), 0 (deck)
      - 19,172
+   * - ``r22`` release 1.3, 8 lanes: ``make signoff RELEASE=1`` from a clean clone of ``314ecbc``
+     - final, GDS, views, sign-off with the release bars (SIGNOFF PASS), own checks, metal-only change and its sign-off
+     - +15.6
+     - 0
+     - +5.3
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,477
+   * - ``r22`` release 1.3, 12 lanes: the same run
+     - final, GDS, views, sign-off with the release bars (SIGNOFF PASS), own checks
+     - +12.5
+     - 0
+     - +6.8
+     - 0
+     - 0 (router), 0 (deck)
+     - 19,172
+   * - ``r23`` clock leaf balancing at the tree stage, a trial at both sizes (branch ``clock-balance``)
+     - final (flow's extraction; no sign-off)
+     - +12.0 (8 lanes), +9.5 (12 lanes), flow
+     - 0
+     - +8.2, +8.1, flow
+     - 0
+     - 0 (router)
+     - 13,484 (8 lanes) after recovery
