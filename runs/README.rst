@@ -210,7 +210,7 @@ modes and every corner; the layout figures are the sign-off's where it ran.
      - 0 (router), 0 (deck)
      - 19,172
    * - ``r23`` clock leaf balancing at the tree stage, a trial at both sizes (branch ``clock-balance``)
-     - final (flow's extraction; no sign-off)
+     - final; whole sign-off of the 8-lane layout (SIGNOFF PASS), none at 12 lanes
      - +12.0 (8 lanes), +9.5 (12 lanes), flow
      - 0
      - +8.2, +8.1, flow

@@ -140,8 +140,30 @@ moved from 9.4 to 9.2 ps (bit 0 of address and write data, write and chip
 enables). The step takes 82 s of the tree stage against 55 s, and the
 stage's database grows from 50 to 115 MB with the stored global routes.
 
-These figures are the flow's own and a probe's on its extraction. No
-sign-off ran on the balanced layouts in this trial.
+The figures above are the flow's own and a probe's on its extraction.
+
+Sign-off of the balanced 8-lane layout
+======================================
+
+The 8-lane block was then built again from commit ``20016ea`` at eight
+threads in a clone of its own, which reproduced the four-thread figures
+above (setup +12.0 ps, hold +8.2 ps in the final reports). With its views
+copied in (``make update-views``; the LEF and the pin order did not
+change), the whole sign-off (``signoff run signoff/txs_sampler.toml -j 6
+--record``) passed::
+
+    figures: ... synth_cells=72641 cell_area_um2=13484 wire_length_um=6.3688e+05
+             power_mw=54.758 ... setup_slack_ns=0.01321 hold_slack_ns=0.005692 ...
+    SIGNOFF PASS txs_sampler: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Both goals hold (54.758 mW against 57.0, 13,484 um2 against 13,550). ``make
+layout-figures`` on it gives the skew at 29.2 ps at SS and 27.9 ps at FF,
+the derated spread at 64.8 and 49.2 ps (83.3 and 55.2 in release 1.3), the
+SRAM clocks' lead at 6.8 ps on average at SS, and SLVT at 13.7% of the
+logic cells (12.7%), with no target missed. The views and recorded figures
+of this layout are commit ``9c07cf1`` on the same branch. The 12-lane block
+was not signed off with the step, and neither block's metal-only change or
+clean-clone run was repeated with it.
 
 Weak points
 ===========
