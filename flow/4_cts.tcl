@@ -84,6 +84,137 @@ foreach pair $sram_gates {
     }
     [$gate findITerm CLK] connect [[$earliest findITerm CLK] getNet]
 }
+
+# Balance the clock leaves on global routes. The tree builder leaves whole
+# gated branches 15 to 25 ps off the median arrival at SS, and estimates from
+# placement understate the long wires behind the late ones, so each round
+# times the trees on a fresh global route.
+
+# Find the clock input of a buffer or clock gate
+proc clock_input {inst} {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
+    return $iterm
+}
+
+# Gather the arrival at each register clock pin into every buffer and gate
+# above it, as count, sum, earliest, latest and one pin to time it by
+proc time_clock_cones {} {
+    upvar cones cones children children roots roots parents parents
+    set cones [dict create]
+    set children [dict create]
+    set roots [dict create]
+    set parents [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        set pin [$inst getName]/CLK
+        set arrival [get_property [get_pins $pin] arrival_max_rise]
+        set node [net_driver [$clock_pin getNet]]
+        set top ""
+        while {$node ne "NULL" && [regexp {^(BUF|ICG)} [[$node getMaster] getName]]} {
+            if {[dict exists $cones $node]} {
+                lassign [dict get $cones $node] count total earliest latest sample
+                dict set cones $node [list [incr count] [expr {$total + $arrival}] [expr {min($earliest, $arrival)}] \
+                                          [expr {max($latest, $arrival)}] $sample]
+                set parent [dict get $parents $node]
+            } else {
+                dict set cones $node [list 1 $arrival $arrival $arrival $pin]
+                set parent [net_driver [[clock_input $node] getNet]]
+                dict set parents $node $parent
+                if {$parent ne "NULL"} { dict lappend children $parent $node }
+            }
+            set top $node
+            set node $parent
+        }
+        if {$top ne ""} { dict lappend roots $top $arrival }
+    }
+}
+
+# Price a group of cones by how far their registers reach outside the band
+# around the median, each cone shifted by its entry in shifts
+proc band_excess {nodes shifts median} {
+    upvar cones cones
+    global cts_balance_threshold
+    set excess 0.0
+    foreach node $nodes shift $shifts {
+        lassign [dict get $cones $node] count total earliest latest
+        set excess [expr {$excess + $count * (max(0, $latest + $shift - $median - $cts_balance_threshold)
+                                              + max(0, $median - $cts_balance_threshold - $earliest - $shift))}]
+    }
+    return $excess
+}
+
+# Resize the highest cell whose registers all lie on one side of the median
+# and reach past the threshold, or look at the cells below it. A new size
+# also moves the cones beside it through the load on their common driver, so
+# each size is priced on all of them and the cheapest kept.
+proc balance_cone {node median} {
+    upvar cones cones children children parents parents
+    global cts_balance_ladders cts_balance_threshold cts_balance_slew
+    lassign [dict get $cones $node] count total earliest latest
+    set late [expr {$latest > $median + $cts_balance_threshold && $earliest > $median}]
+    set early [expr {$earliest < $median - $cts_balance_threshold && $latest < $median}]
+    set original [$node getMaster]
+    set ladder {}
+    foreach candidate $cts_balance_ladders {
+        if {[$original getName] in $candidate} { set ladder $candidate }
+    }
+    if {($late || $early) && [llength $ladder] && ![$node isDoNotTouch]} {
+        set parent [dict get $parents $node]
+        set group [expr {$parent ne "NULL" ? [dict get $children $parent] : [list $node]}]
+        set before [lmap member $group { get_property [get_pins [lindex [dict get $cones $member] 4]] arrival_max_rise }]
+        set best $original
+        set best_excess [band_excess $group [lmap member $group { expr 0.0 }] $median]
+        set index [lsearch $ladder [$original getName]]
+        set sizes [expr {$late ? [lrange $ladder $index+1 end] : [lreverse [lrange $ladder 0 $index-1]]}]
+        foreach iterm [$node getITerms] {
+            if {[$iterm isOutputSignal]} { set output [$node getName]/[[$iterm getMTerm] getName] }
+        }
+        foreach size $sizes {
+            $node swapMaster [[ord::get_db] findMaster $size]
+            set slew [expr {max([get_property [get_pins $output] slew_max_rise],
+                                [get_property [get_pins [lindex [dict get $cones $node] 4]] slew_max_rise])}]
+            if {$slew > $cts_balance_slew} break
+            set shifts [lmap member $group time $before {
+                expr {[get_property [get_pins [lindex [dict get $cones $member] 4]] arrival_max_rise] - $time}
+            }]
+            set excess [band_excess $group $shifts $median]
+            if {$excess < $best_excess} {
+                set best [$node getMaster]
+                set best_excess $excess
+            }
+        }
+        $node swapMaster $best
+        if {$best ne $original} { return 1 }
+    }
+    set resized 0
+    if {[dict exists $children $node]} {
+        foreach child [dict get $children $node] { incr resized [balance_cone $child $median] }
+    }
+    return $resized
+}
+
+# Resize in rounds, and time once more after the last
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+for {set round 1} {$round <= $cts_balance_rounds + 1} {incr round} {
+    global_route -congestion_iterations 50
+    estimate_parasitics -global_routing
+    time_clock_cones
+    set resized 0
+    dict for {root arrivals} $roots {
+        set arrivals [lsort -real $arrivals]
+        set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+        puts [format "cts: balance round %d, tree of %s: %d registers, %.1f to %.1f ps, median %.1f" $round \
+                  [$root getName] [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $median]
+        if {$round <= $cts_balance_rounds} { incr resized [balance_cone $root $median] }
+    }
+    if {$round <= $cts_balance_rounds} { puts "cts: balance round $round resized $resized cells" }
+    if {!$resized} break
+}
+detailed_placement
 estimate_parasitics -placement
 
 # ---- Scan chains by clock leaf: begin ----

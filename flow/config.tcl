@@ -188,6 +188,22 @@ set clock_gate_master ICGx4_ASAP7_75t_L
 # about 0.2 mW on the workload, goes.
 set cts_max_fanout 40
 set clock_wire_layer M5
+# Leaf balancing after the tree is built. A buffer or clock gate is resized
+# where all its registers lie on one side of their tree's median and reach
+# more than cts_balance_threshold ps past it at SS on the global route. The
+# band leaves room for extraction, which moves single leaves up to about
+# 10 ps either way against the global route. Cells step along these ladders,
+# in LVT like the tree and with the sizes between those that the builder
+# uses. A step may not raise the slew at SS above cts_balance_slew ps at the
+# output of the cell or at a register below it.
+set cts_balance_ladders {
+    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+     BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+}
+set cts_balance_threshold 10
+set cts_balance_rounds 8
+set cts_balance_slew 60
 # Hold repair aims 8 ps past zero here and in the change and recovery stages.
 # The flow's extraction reads up to 4.6 ps more hold slack than the
 # sign-off's on the worst 300 hold ends at FF (make hold-correlation on the
