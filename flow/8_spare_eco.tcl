@@ -23,8 +23,9 @@ read_spef $env(RELEASED_DIR)/6_final_SS.spef
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Tap a copy of an existing signal only where its setup slack at SS can take
-# the new pin and wire
-set eco_tap_slack 60
+# the new pin and wire. A tap has cost its path 58 ps on a repair inverter
+# and 77 ps on a BUFx2 that drove a long wire, so 100 ps is kept.
+set eco_tap_slack 100
 
 # Record every net's pins, to find the nets that the change touches
 proc net_pins {} {
@@ -247,11 +248,14 @@ proc reference_net {ref near} {
                 if {$net eq "NULL"} { error "spare_eco: no net $net_name" }
                 set slack [tap_slack $net]
                 if {$roomiest eq "" || $slack > $roomiest_slack} { set roomiest $net; set roomiest_slack $slack }
-                if {$slack < $eco_tap_slack} continue
+                set nearest ""
                 foreach iterm [$net getITerms] {
                     set reach [distance [center [$iterm getInst]] $near]
-                    if {$best eq "" || $reach < $best_distance} { set best $net; set best_distance $reach; set best_slack $slack }
+                    if {$nearest eq "" || $reach < $nearest} { set nearest $reach }
                 }
+                puts [format "spare_eco:     copy $net_name, setup slack %.1f ps, %.1f um away" $slack [expr {double($nearest) / $::dbu}]]
+                if {$slack < $eco_tap_slack} continue
+                if {$best eq "" || $nearest < $best_distance} { set best $net; set best_distance $nearest; set best_slack $slack }
             }
             if {$best eq ""} { set best $roomiest; set best_slack $roomiest_slack }
             puts [format "spare_eco:   tap [$best getName], setup slack %.1f ps, of [llength $what] copies" $best_slack]
