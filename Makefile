@@ -303,10 +303,13 @@ signoff:
 # RELEASE=1 applies the release bars to both blocks' sign-offs, so that each
 # is also the block's release run; the change stage's sign-off keeps the
 # normal bars, since runs/signoff.csv records the blocks, not the change.
+# RECORD=1 writes each block's figures from its sign-off to runs/signoff.csv.
 RELEASE ?=
+RECORD ?=
 block-signoff:
 	$(MAKE) final gds views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RELEASE)),--release)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RELEASE)),--release) \
+	    $(if $(filter 1,$(RECORD)),--record)
 	$(MAKE) own-checks
 
 tool-versions:
