@@ -217,3 +217,19 @@ modes and every corner; the layout figures are the sign-off's where it ran.
      - 0
      - 0 (router)
      - 13,484 (8 lanes) after recovery
+   * - ``r24`` release 1.3 layouts with balanced clock trees, 8 lanes (the layout of ``r23``'s sign-off) and its metal-only change
+     - final, GDS, views, layout figures; metal-only change and its sign-off
+     - +12.0 (flow), +11.7 (change, flow)
+     - 0
+     - +8.2 (flow)
+     - 0
+     - 0 (router)
+     - 13,484
+   * - ``r24`` release 1.3 layouts with balanced clock trees, 12 lanes
+     - final, GDS, views, layout figures
+     - +9.5 (flow)
+     - 0
+     - +8.1 (flow)
+     - 0
+     - 0 (router)
+     - 19,340 (layout figures)
