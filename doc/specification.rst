@@ -927,8 +927,19 @@ the SRAM's clock pin directly. The SRAM clock so leads the registers
 of that gate by their leaf buffer, and the others by a few ps (5 to 15 ps at
 FF on a trial layout of this flow), the inputs need almost no hold buffers,
 and the read path from the SRAM to the channel's read data registers gains
-the same time. The skew that the layout figures
-measure counts this lead.
+the same time. The layout figures give this lead apart from the skew, as
+intended skew.
+
+The tree builder balances the gated branches only coarsely, so after the
+SRAM gates are hung back the clock tree stage balances each tree in eight
+rounds. Each round routes the design globally, times the trees at SS and
+finds, from the root down, the highest buffer or clock gate whose registers
+all lie more than 10 ps on one side of the tree's median arrival. That cell
+takes the size on its ladder (``BUFx2`` to ``BUFx16f``, ``ICGx2`` to
+``ICGx5``) that leaves the fewest register picoseconds outside the band,
+counted over it and the cells that share its driver, as long as the slew at
+its output and at its sample register stays within 60 ps. The skew target is
+40 ps, as the spread of the nominal arrivals at the flops' clock pins.
 
 The roots of the trees
 (the clock nets at the pins, at each gate's output and at the top buffer) are
