@@ -218,7 +218,7 @@ modes and every corner; the layout figures are the sign-off's where it ran.
      - 0 (router)
      - 13,484 (8 lanes) after recovery
    * - ``r24`` release 1.3 layouts with balanced clock trees, 8 lanes (the layout of ``r23``'s sign-off) and its metal-only change
-     - final, GDS, views, layout figures; metal-only change and its sign-off
+     - final, GDS, views, layout figures; metal-only change (flow gate), its sign-off started by hand without the changed cases (SIGNOFF FAIL on the case checks, layout checks passed)
      - +12.0 (flow), +11.7 (change, flow)
      - 0
      - +8.2 (flow)
@@ -233,3 +233,19 @@ modes and every corner; the layout figures are the sign-off's where it ran.
      - 0
      - 0 (router)
      - 19,340 (layout figures)
+   * - ``r25`` release 1.3, 8 lanes: ``make signoff RELEASE=1`` in a clean clone, commit ``8aed785``
+     - final, GDS, views, sign-off with the release bars (SIGNOFF PASS), own checks, metal-only change and its sign-off (SIGNOFF PASS)
+     - +13.2
+     - 0
+     - +5.7
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,484
+   * - ``r25`` release 1.3, 12 lanes: the same run
+     - final, GDS, views, sign-off with the release bars (SIGNOFF FAIL on the slew of 2 pins at SS), own checks
+     - +12.2
+     - 0
+     - +7.1
+     - 0
+     - 0 (router), 0 (deck)
+     - 19,193
