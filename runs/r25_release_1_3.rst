@@ -91,10 +91,11 @@ check, the slew of two pins at SS in both modes::
 Both pins are the loads of one net, ``_041962_``, driven by a ``NOR2x1`` of
 RVT. A probe in the flow's own timer on the final database and its SS
 extraction reads them at 315.7 and 313.4 ps, the worst slews of the layout
-(4.3 ps under the limit). The repair stages and the recovery stage, which
-keeps a changed net's slew within the worst that the design already has,
-take the kit's 320 ps as the bar, so nothing in the flow keeps a margin for
-the sign-off's higher reading. The layout of run ``r21`` had no such pin;
+(4.3 ps under the limit). The driver is a ``NOR2x2`` of SLVT in the routing
+and change stages' databases, so the recovery stage downsized it and
+swapped its threshold. That stage lets a changed net's slew reach the worst
+slew that the design already has, which the kit's 320 ps bounds, so it
+keeps no margin for the sign-off's higher reading. The layout of run ``r21`` had no such pin;
 the balanced tree moved repair enough to bring one net to the edge. The
 fix, a slew margin in repair and recovery, a new 12-lane layout and its
 sign-off are not part of this run, and both rows stand in
