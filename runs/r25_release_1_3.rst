@@ -94,12 +94,14 @@ extraction reads them at 315.7 and 313.4 ps, the worst slews of the layout
 (4.3 ps under the limit). The driver is a ``NOR2x2`` of SLVT in the routing
 and change stages' databases, so the recovery stage downsized it and
 swapped its threshold. That stage lets a changed net's slew reach the worst
-slew that the design already has, which the kit's 320 ps bounds, so it
-keeps no margin for the sign-off's higher reading. The layout of run ``r21`` had no such pin;
+slew that the design already has. A trial held that bound 20 ps inside the
+limit (``recover_slew_margin``, not on the main line) and rebuilt the
+12-lane block: the final DEF came out byte-identical, with the same NOR2x1
+RVT and the same 315.7 ps, so the change escapes that check by a path that
+is not yet traced. The layout of run ``r21`` had no such pin;
 the balanced tree moved repair enough to bring one net to the edge. The
-fix, a slew margin in repair and recovery, a new 12-lane layout and its
-sign-off are not part of this run, and both rows stand in
-``signoff/pending``.
+fix, new layouts of both blocks and their sign-offs are not part of this
+run, and both rows stand in ``signoff/pending``.
 
 The other figures: setup +12.2 ps and hold +7.1 ps over both modes and
 every corner, 56.01 mW on the workload, IR drop 0.43% on ``VDD`` and 0.49%
