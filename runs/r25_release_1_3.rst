@@ -98,8 +98,8 @@ slew that the design already has. A trial held that bound 20 ps inside the
 limit (``recover_slew_margin``, not on the main line) and rebuilt the
 12-lane block: the final DEF came out byte-identical, with the same NOR2x1
 RVT and the same 315.7 ps, so the change escapes that check by a path that
-is not yet traced. The layout of run ``r21`` had no such pin;
-the balanced tree moved repair enough to bring one net to the edge. The
+is not yet traced. The sign-off of the layout of run ``r21`` found no pin
+over the limit. The
 fix, new layouts of both blocks and their sign-offs are not part of this
 run, and both rows stand in ``signoff/pending``.
 
