@@ -40,9 +40,12 @@ module txs_cfg_ring (
     .sync_out (acknowledge)
   );
 
-  // Shift only while thawed and out of reset
-  assign shift        = ring_in_shift & ~frozen & rst_n;
-  assign commit_start = ring_in_commit & ~frozen & core_alive;
+  // Take strobes only while thawed and out of reset. The logic reset lags the
+  // pin by one edge, so the asynchronously asserted port reset also blocks
+  // them, or a strobe at the first edge of a ring reset would shift the
+  // shadow or start a commit.
+  assign shift        = ring_in_shift & ~frozen & rst_n & port_rst_n;
+  assign commit_start = ring_in_commit & ~frozen & core_alive & port_rst_n;
 
   txs_clock_gate u_shadow_gate (
     .clk       (clk),

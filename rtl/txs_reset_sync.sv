@@ -27,10 +27,10 @@ module txs_reset_sync #(
   assign rst_out_n = test_mode ? rst_in_n : stage2;
 
   // Give the logic a reset one edge later from a plain flop, so that the
-  // asynchronous assertion reaches the ports alone and never the logic or
-  // its clock gates. Test mode holds the logic out of reset instead of
-  // passing the pin, so that no path joins the pin to the logic; scan
-  // shift loads every flop through its scan input whatever the reset.
+  // asynchronous assertion reaches only what rst_out_n gates (the handshake
+  // ports and the ring's strobes) and never the reset tree. Test mode holds
+  // the logic out of reset instead of passing the pin, since scan shift
+  // loads every flop through its scan input whatever the reset.
   if (LOGIC_OUTPUT) begin : g_logic
     logic stage3;
 
