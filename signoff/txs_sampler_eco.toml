@@ -80,7 +80,12 @@ reason = "the shadow stays frozen from the commit strobe until the acknowledge h
 # Reserved request bits
 [[allow]]
 what = "unread_input"
-names = ["req_data[4*]", "req_data[5*]", "req_data[6*]"]
+names = [
+    "req_data[40]", "req_data[41]", "req_data[42]", "req_data[43]", "req_data[44]", "req_data[45]",
+    "req_data[46]", "req_data[47]", "req_data[48]", "req_data[49]", "req_data[50]", "req_data[51]",
+    "req_data[52]", "req_data[53]", "req_data[54]", "req_data[55]", "req_data[56]", "req_data[57]",
+    "req_data[58]", "req_data[59]", "req_data[60]", "req_data[61]", "req_data[62]", "req_data[63]"
+]
 reason = "bits 63:40 of a request are reserved and ignored, as the specification states"
 
 # A bench has twelve runs at most, so the change's run takes the place of the
