@@ -81,10 +81,11 @@ set_output_delay {*}$ring -max [expr {0.50 * $ring_period}] $ring_scan_out
 set_output_delay {*}$ring -min 0 $ring_scan_out
 
 # Asynchronous resets
-# With test_mode high the resets pass the synchronizers and reach the logic
-# straight from the pins, which the tester holds steady while it shifts. They
-# are bounded by one shift period, and their hold checks are dropped because
-# they never change next to a shift edge.
+# With test_mode high the logic is held out of reset, and the pins pass the
+# synchronizers only to the gates of the ready, valid and ring strobe outputs
+# and of the ring's strobe inputs. The tester holds them steady while it
+# shifts, so they are bounded by one shift period, and their hold checks are
+# dropped because they never change next to a shift edge.
 
 # Give the resets a delay without a clock, so that only the bounds below time them
 set_input_delay 0 [get_ports {core_rst_n ring_rst_n}]
