@@ -95,8 +95,9 @@ Timing budgets
 
 The outside share of the period is the specification's. Every input but
 ``out_ready`` goes straight into a register, and every output but
-``req_ready``, ``fill_ready`` and ``out_valid`` (each a register ANDed with
-the reset) comes from a register.
+``req_ready``, ``fill_ready``, ``out_valid``, ``ring_out_shift`` and
+``ring_out_commit`` (each a register ANDed with its domain's reset) comes from
+a register.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +134,12 @@ may fall without a transfer.
 
 With every touched tile resident, no fill traffic, conflict-free requests
 (one beat each) and ``out_ready`` at 1, ``req_ready`` stays at 1 and the
-result of a request accepted at edge ``n`` is taken at edge ``n + 16``.
+result of a request accepted at edge ``n`` is on ``out_*`` from edge
+``n + 16`` and taken at edge ``n + 17`` (at 12 lanes, ``n + 17`` and ``n + 18``
+for a request that does not continue the previous one). After back-pressure,
+a result is on ``out_*`` from the later of two edges: the one at which the
+previous beat is taken, and the one at which it would be there with
+``out_ready`` held at 1.
 
 Meeting on one resource
 =======================
@@ -198,8 +204,9 @@ Resets
        Pending fill writes and results not yet taken are lost. SRAM contents
        and the ring's shadow are kept.
    * - ``ring_rst_n`` low
-     - The commit request and the ring's output strobes are cleared. The
-       shadow keeps its contents; the core runs on.
+     - The commit request and the ring's output strobes are cleared, and
+       ``ring_in_shift`` and ``ring_in_commit`` are ignored at every edge. The
+       shadow and ``ring_out_data`` keep their contents, and the core runs on.
    * - Either reset in any cycle of a commit handshake
      - The commit is complete or not taken; no active set holds part of the
        shadow. A ring reset never starts a commit.
@@ -209,17 +216,19 @@ Resets
      - 16 ns with both clocks running.
    * - First access after ``core_rst_n`` rises
      - A request or fill transfer in the first cycle in which ``req_ready``
-       or ``fill_ready`` is 1; a commit strobe once the first 8 ``ring_clk``
-       cycles have passed.
+       or ``fill_ready`` is 1. A commit strobe sampled at the ninth rising
+       edge of ``ring_clk`` after the pin rises, or later.
    * - First access after ``ring_rst_n`` rises
-     - Any ring strobe once the first 8 ``ring_clk`` cycles have passed.
+     - Any ring strobe sampled at the ninth rising edge of ``ring_clk``
+       after the pin rises, or later.
 
 Scan
 ====
 
 In shift mode (``scan_en`` and ``test_mode`` at 1) both clock ports carry the
-100 MHz scan clock and the resets are taken straight from the pins. Chain
-``i`` runs from ``scan_in[i]`` to ``scan_out[i]``; chains 0 to 29 hold
+100 MHz scan clock. The reset pins then drive only the gates of the ready,
+valid and ring strobe outputs and of the ring's strobe inputs, and the logic
+is held out of reset. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``; chains 0 to 29 hold
 ``core_clk`` flops and 30 and 31 ``ring_clk`` flops. The RTL ties ``scan_out`` to 0, and
 the netlist drives each bit from the last flop of its chain. The chain order
 is written by the flow's scan stitch step.

@@ -480,9 +480,10 @@ The ring master must keep these rules, and the testbench asserts them:
 - after a commit strobe, no shift or commit strobe for the next 24 ``ring_clk``
   cycles (the handshake takes at most 8 cycles, and the wait for in-flight
   requests of the inactive set at most 60 core cycles);
-- no strobe in the first 8 ``ring_clk`` cycles after ``ring_rst_n`` rises;
-- no commit strobe while ``core_rst_n`` is low or in the first 8 ``ring_clk``
-  cycles after it rises.
+- no strobe sampled before the ninth rising edge of ``ring_clk`` after
+  ``ring_rst_n`` rises;
+- no commit strobe while ``core_rst_n`` is low or sampled before the ninth
+  rising edge of ``ring_clk`` after it rises.
 
 A commit strobe that the ring sees while the core is in reset is ignored, and
 the shadow is not frozen. A commit whose handshake is cut by a reset of either
@@ -611,9 +612,10 @@ held in the cycle before:
 
 - a result credit is left after that cycle's acceptance and returns (there are
   20 credits, one for each entry of the result buffer);
-- the direction queue, nine entries including its head, has more free entries
-  (counting an entry that leaves in that cycle) than the requests in stages 0
-  to 6 plus the one accepted in that cycle plus one;
+- the requests accepted before that cycle that have not yet left stage 7,
+  plus the one accepted in that cycle, are at most seven, or eight if stage 7
+  holds a request that waits for its first beat or is in its first or last
+  beat (the direction queue holds nine requests, its head included);
 - the fill port asks for no bubble, and no tag command is waiting to take
   effect;
 - at 12 lanes, the request accepted in that cycle, if any, continues the
@@ -731,8 +733,11 @@ third, plain flop behind the synchronizer, one edge later, and only control
 registers are reset. ``req_ready``, ``fill_ready``, ``out_valid``,
 ``ring_out_shift`` and ``ring_out_commit`` are gated by the synchronizer's
 asynchronously asserted output, so they fall as soon as the reset is asserted
-and no handshake completes at the first edge of a reset. Nothing else sees the
-asynchronous assertion.
+and no handshake completes at the first edge of a reset. The ring
+synchronizer's output also gates ``ring_in_shift`` and ``ring_in_commit``, so
+a strobe at any edge while ``ring_rst_n`` is low is ignored (the shadow keeps
+its contents, ``ring_out_data`` keeps its byte and no commit starts). Nothing
+else sees the asynchronous assertion.
 
 - Core reset alone empties the pipeline, the queues, the result buffer and the
   fill channels (pending writes are lost), restores the credits, invalidates
@@ -754,8 +759,9 @@ Every register is a scan flop except the reset and crossing synchronizers.
 The spare flops (section Spare cells) are on no chain.
 ``scan_en`` and ``test_mode`` are 0 in functional mode and 1 in shift mode, in
 which both clock ports carry the 100 MHz scan clock. ``test_mode`` takes the
-gates of the ready and valid ports from the reset pins and holds the logic out
-of reset, since scan shift loads every flop through its scan input. There are 32 chains
+gates of the ready, valid and ring strobe ports and of the ring's strobe inputs
+from the reset pins and holds the logic out of reset, since scan shift loads
+every flop through its scan input. There are 32 chains
 (``scan_in[i]`` to ``scan_out[i]``): chains 0 to 29 on ``core_clk`` and 30 to
 31 on ``ring_clk``, each of at most 600 flops at 8 lanes and 800 at 12. Clock gates sit on every
 pipeline stage, window file entry, lane and ring group, on the write data of
