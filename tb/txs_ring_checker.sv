@@ -72,8 +72,10 @@ module txs_ring_checker #(
     else if (core_low_edges < 1000) core_low_edges++;
     if (since_commit < 1000) since_commit++;
 
-    // Master rules on the bench's own strobes, bar deliberate ones
-    if (ring_in_commit === 1'b1 || ring_in_shift === 1'b1) begin
+    // Master rules on the bench's own strobes, bar deliberate ones. A strobe
+    // while ring_rst_n is low is legal and ignored, so no wait applies to it
+    // and it starts none.
+    if (ring_rst_n === 1'b1 && (ring_in_commit === 1'b1 || ring_in_shift === 1'b1)) begin
       if (since_commit <= COMMIT_WAIT && deliberate !== 1'b1) begin
         fail($sformatf("strobe %0d cycles after a commit", since_commit));
       end
@@ -81,7 +83,7 @@ module txs_ring_checker #(
         fail($sformatf("strobe %0d cycles after ring reset", since_ring_rise));
       end
     end
-    if (ring_in_commit === 1'b1) begin
+    if (ring_rst_n === 1'b1 && ring_in_commit === 1'b1) begin
       if (since_core_rise <= RESET_WAIT && deliberate !== 1'b1) begin
         fail($sformatf("commit %0d cycles after core reset", since_core_rise));
       end
@@ -121,7 +123,8 @@ module txs_ring_checker #(
         fail($sformatf("ring_out_commit=%b, expected %b", ring_out_commit, expect_commit));
       end
       if (expect_data_known && ring_out_data !== expect_data) begin
-        fail($sformatf("ring_out_data=%h, expected %h", ring_out_data, expect_data));
+        fail($sformatf("ring_out_data=%h, expected %h%0s", ring_out_data, expect_data,
+                       (ring_rst_n !== 1'b1) ? " held in ring reset" : ""));
       end
     end
 
@@ -131,10 +134,16 @@ module txs_ring_checker #(
       armed = 1'b1;
       sync_stage1 = 1'b0;
       sync_stage2 = 1'b0;
-      expect_data_known = 1'b0;
     end else begin
       sync_stage2 = sync_stage1;
       sync_stage1 = 1'b1;
+    end
+
+    // Hold ring_out_data through a ring reset until the next shift, at the
+    // byte on the pins where the model does not know it
+    if (ring_rst_n !== 1'b1 && !expect_data_known) begin
+      expect_data = ring_out_data;
+      expect_data_known = 1'b1;
     end
 
     // A commit freezes the shadow, which must have thawed when the master's wait

@@ -24,6 +24,7 @@ module txs_sampler_tb;
   localparam int SET0_RESULTS_MIN = 20;
   localparam realtime RING_PERIOD = 4.0;
   localparam realtime RESET_HOLD = 16.0;
+  localparam int STROBE_RESET_CYCLES = 6;
   localparam int SWEEP_CYCLES = 10;
   localparam realtime SWEEP_STEP = 1.35;
 
@@ -263,8 +264,8 @@ module txs_sampler_tb;
     else if (ring_high_edge < 0) ring_high_edge = ring_edges;
     if (core_rst_n !== 1'b1) core_high_edge = -1;
     else if (core_high_edge < 0) core_high_edge = ring_edges;
-    // A commit strobe while the core is in reset is ignored
-    if (ring_in_commit === 1'b1) begin
+    // A commit strobe while the core or the ring is in reset is ignored
+    if (ring_in_commit === 1'b1 && ring_rst_n === 1'b1) begin
       last_commit_edge = ring_edges;
       if (shadow_set >= 0 && core_rst_n === 1'b1) config_commit(shadow_set);
     end
@@ -400,6 +401,31 @@ module txs_sampler_tb;
     ring_rst_n = 1'b0;
     config_ring_reset();
     #(RESET_HOLD);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // A strobe at the first ring edge of a ring reset is legal input and must
+  // be ignored. The pin falls 0.1 ns after a ring edge and rises 0.1 ns after
+  // the edge six cycles later, and only the first edge in between samples
+  // the strobe.
+  int strobe_reset_edge = -1;
+
+  task automatic ring_reset_with_strobe(input logic shift, input logic commit);
+    @(posedge ring_clk);
+    #0.1;
+    $display("[%0t] ring reset with a %0s strobe at its first edge", $realtime, shift ? "shift" : "commit");
+    ring_rst_n = 1'b0;
+    config_ring_reset();
+    @(negedge ring_clk);
+    ring_in_shift = shift;
+    ring_in_commit = commit;
+    ring_in_data = 8'h5a;
+    @(negedge ring_clk);
+    ring_in_shift = 1'b0;
+    ring_in_commit = 1'b0;
+    strobe_reset_edge = ring_edges;
+    repeat (STROBE_RESET_CYCLES - 1) @(posedge ring_clk);
+    #0.1;
     ring_rst_n = 1'b1;
   endtask
 
@@ -641,10 +667,10 @@ module txs_sampler_tb;
     if (beats == 1 && stage1_hold == 0 && latency > latency_max) latency_max = latency;
     if (beats == 1 && stage1_hold == 0 && latency < latency_min) latency_min = latency;
 
-    // Requests after a commit strobe in core reset
+    // Requests after a commit strobe that must be ignored
     if (board_window[slot] == set0_window) begin
       if (match_alt && !match_exp) begin
-        fail($sformatf("request %0d tag %h uses set 1 after a commit strobe in core reset", board_index[slot],
+        fail($sformatf("request %0d tag %h uses set 1 after an ignored commit strobe", board_index[slot],
                        board_tag[slot]));
         return;
       end
@@ -1162,7 +1188,8 @@ module txs_sampler_tb;
     commit_shadow();
     wait_commit_settled();
     wait_requests(requests_accepted + 30);
-    wait_drained();
+
+    strobes_in_ring_reset();
   endtask
 
   task automatic run_reset_both();
@@ -1191,6 +1218,37 @@ module txs_sampler_tb;
     wait_commit_settled();
     wait_requests(requests_accepted + 30);
     wait_drained();
+  endtask
+
+  // Strobes at the first edge of a ring reset, which must be ignored
+  task automatic strobes_in_ring_reset();
+    // Commit set 0 and leave set 1 in the shadow, with traffic running
+    shift_set(0, SET_BYTES);
+    commit_shadow();
+    shift_set(1, SET_BYTES);
+    wait_requests(requests_accepted + 20);
+
+    // Send a commit strobe in reset, then shift out four bytes of the kept shadow
+    ring_reset_with_strobe(1'b0, 1'b1);
+    shift_set(1, 4);
+
+    // Mark the requests that a commit of set 1 would have reached
+    while (ring_edges < strobe_reset_edge + COMMIT_WAIT) @(posedge ring_clk);
+    config_window++;
+    set0_window = config_window;
+
+    // Send a shift strobe in reset, then shift out four more bytes
+    ring_reset_with_strobe(1'b1, 1'b0);
+    shift_set(1, 4);
+    wait_requests(requests_accepted + 40);
+    wait_drained();
+
+    // Results that tell set 0 from set 1 after the commit strobe in reset
+    $display("[%0t] %0d results on set 0 after the commit strobe in ring reset", $realtime, set0_results);
+    if (set0_results < SET0_RESULTS_MIN) begin
+      fail($sformatf("only %0d results after the commit strobe in ring reset, at least %0d needed", set0_results,
+                     SET0_RESULTS_MIN));
+    end
   endtask
 
   // Report
