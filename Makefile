@@ -171,7 +171,7 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
 	$(call stage_reports,6_final,spef)
 
 final: $(BUILD)/6_final.odb
-	python3 scripts/check_flow.py --reports $(BUILD)/reports/6_final --router-drc $(BUILD)/$(FINAL_INPUT)_drc.rpt \
+	python3 scripts/check_flow.py --design $(BLOCK) --reports $(BUILD)/reports/6_final --router-drc $(BUILD)/$(FINAL_INPUT)_drc.rpt \
 	    --spares '$(SPARES)'
 
 # GDS: the final DEF with the kit's cell layouts. The SRAM ships no layout and
@@ -255,7 +255,7 @@ $(PICTURE): $(BUILD)/6_final.odb flow/picture.py
 CHECK_STAGE ?= 5_route
 flowcheck: $(BUILD)/$(CHECK_STAGE).odb
 	$(call stage_reports,$(CHECK_STAGE))
-	python3 scripts/check_flow.py --reports $(BUILD)/reports/$(CHECK_STAGE) --router-drc $(BUILD)/$(CHECK_STAGE)_drc.rpt \
+	python3 scripts/check_flow.py --design $(BLOCK) --reports $(BUILD)/reports/$(CHECK_STAGE) --router-drc $(BUILD)/$(CHECK_STAGE)_drc.rpt \
 	    --spares '$(SPARES)'
 
 check: $(BUILD)/5_route.odb
@@ -460,7 +460,7 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/patch.tcl $(BUILD)/6_final.odb flow/8_spa
 	RELEASED_DIR=build/$(DESIGN) ECO_PATCH=$(ECO_BUILD)/patch.tcl $(LAYOUT) flow/8_spare_eco.tcl 2>&1 \
 	    | tee $(ECO_BUILD)/8_spare_eco.log
 	$(call stage_reports,6_final,spef)
-	python3 scripts/check_flow.py --reports $(ECO_BUILD)/reports/6_final --router-drc $(ECO_BUILD)/6_final_drc.rpt \
+	python3 scripts/check_flow.py --design $(BLOCK) --reports $(ECO_BUILD)/reports/6_final --router-drc $(ECO_BUILD)/6_final_drc.rpt \
 	    --spares '$(SPARES)'
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/merge_gds.py

@@ -180,13 +180,42 @@ proc keeps_slack {pins setup_before hold_before} {
     return [expr {$setup >= min($setup_before, $setup_floor) && $hold >= min($hold_before, $hold_floor)}]
 }
 
-# Keep the slew at the pins of a changed net within the worst that the
-# design has
-set slew_bound [expr {[sta::max_slew_check_limit] - [sta::max_slew_check_slack]}]
-proc keeps_slew {pins} {
+# Collect the names of every pin on the nets of a cell, sinks and drivers,
+# where a change of the cell moves the slew. A resized or swapped cell
+# changes the edge on its output net and the load on its input nets, and a
+# removed buffer joins its two nets.
+proc slew_pins {cell} {
+    set names {}
+    foreach pin [get_pins -of_objects $cell] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach other [get_pins -quiet -of_objects $net] { lappend names [pin_key $other] }
+    }
+    return [lsort -unique $names]
+}
+
+# Read the slew at named pins, skipping those that a removal took away
+proc slews_at {names} {
+    set slews {}
+    foreach name $names {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        dict set slews $name [get_property $pin slew_max]
+    }
+    return $slews
+}
+
+# Hold the slew at every pin of a changed net to the kit's limit less a
+# margin, because the sign-off's extraction read 9 ps above this stage's on
+# one net that a swap had slowed. A pin already beyond that bound may not
+# get worse.
+set slew_margin 20.0
+set slew_bound [expr {[sta::max_slew_check_limit] - $slew_margin}]
+puts [format "recover: slew bound %.1f ps at every pin of a changed net" $slew_bound]
+proc keeps_slew {before} {
     global slew_bound
-    foreach pin $pins {
-        if {[get_property $pin slew_max] > $slew_bound} { return 0 }
+    dict for {name slew} [slews_at [dict keys $before]] {
+        if {$slew > $slew_bound && $slew > [dict get $before $name] + 0.1} { return 0 }
     }
     return 1
 }
@@ -331,9 +360,10 @@ foreach entry [by_slack $candidates] {
     if {$setup < $setup_floor} break
     set master [get_property $cell ref_name]
     set sizes [smaller_masters $master]
+    set slews [slews_at [slew_pins $cell]]
     foreach size $sizes {
         change_cell $cell $size
-        if {[keeps_slack $pins $setup $hold] && [keeps_slew $pins]} { incr resized; break }
+        if {[keeps_slack $pins $setup $hold] && [keeps_slew $slews]} { incr resized; break }
         replace_cell $cell $master
     }
     if {[incr tried] % 2000 == 0} { puts "recover: downsizing, $tried tried, $resized resized" }
@@ -354,11 +384,12 @@ foreach entry [by_slack $candidates] {
     lassign $entry cell pins setup hold
     if {$setup < $setup_floor} break
     set master [get_property $cell ref_name]
+    set slews [slews_at [slew_pins $cell]]
     foreach flavour [expr {[string match *_SL $master] ? {R L} : {R}}] {
         set target [regsub {_(SL|L)$} $master _$flavour]
         if {[get_property [lindex [get_lib_cells */$target] 0] dont_use]} continue
         change_cell $cell $target
-        if {[keeps_slack $pins $setup $hold]} { incr swapped; break }
+        if {[keeps_slack $pins $setup $hold] && [keeps_slew $slews]} { incr swapped; break }
         replace_cell $cell $master
     }
     if {[incr tried] % 4000 == 0} { puts "recover: threshold swap, $tried tried, $swapped swapped" }
@@ -408,9 +439,10 @@ proc merged_span {cell} {
 proc try_removal {cell} {
     set pins [removal_pins $cell]
     lassign [worst_slacks $pins] setup hold
+    set slews [slews_at [slew_pins $cell]]
     set record [remove_buffer $cell]
     if {![llength $record]} { return 0 }
-    if {[keeps_slack $pins $setup $hold] && [keeps_slew $pins]} {
+    if {[keeps_slack $pins $setup $hold] && [keeps_slew $slews]} {
         global removals removed_loads
         set name [lindex $record 0]
         dict set removals $name $record
@@ -466,9 +498,10 @@ if {$recover_buffers} {
             set master [get_property $cell ref_name]
             set pins [check_pins $cell]
             lassign [worst_slacks $pins] setup hold
+            set slews [slews_at [slew_pins $cell]]
             foreach size [smaller_masters $master] {
                 change_cell $cell $size
-                if {[keeps_slack $pins $setup $hold]} { incr shrunk; break }
+                if {[keeps_slack $pins $setup $hold] && [keeps_slew $slews]} { incr shrunk; break }
                 replace_cell $cell $master
             }
         } else {
@@ -574,6 +607,56 @@ while {($setup < $eco_setup_margin || $hold < $eco_hold_margin) && [incr round] 
     lassign [time_extracted $build_dir/7_1_recover_after.spef] setup hold
     report_step round$round $taken
 }
+# Take back the changes whose nets break the slew bound on the routed wires,
+# since the steps above judged each slew on the wires of that moment
+proc take_back_slew {} {
+    global changes removed_loads slew_bound
+    set names {}
+    dict for {name master} $changes {
+        set cell [get_cells -quiet $name]
+        if {$cell ne "" && [get_property $cell ref_name] ne $master} { lappend names {*}[slew_pins $cell] }
+    }
+    foreach key [dict keys $removed_loads] {
+        set pin [sta::find_pin $key]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] { lappend names [pin_key $other] }
+    }
+    set taken 0
+    set over 0
+    dict for {name slew} [slews_at [lsort -unique $names]] {
+        if {$slew <= $slew_bound} continue
+        incr over
+        set net [get_nets -quiet -of_objects [sta::find_pin $name]]
+        foreach pin [get_pins -quiet -of_objects $net] {
+            incr taken [restore_at $pin]
+            set cell [get_cells -of_objects $pin]
+            set cell_name [get_full_name $cell]
+            if {[dict exists $changes $cell_name] && [dict get $changes $cell_name] ne [get_property $cell ref_name]} {
+                replace_cell $cell [dict get $changes $cell_name]
+                incr taken
+            }
+        }
+    }
+    puts [format "recover: %d pins of changed nets over the slew bound of %.1f ps, %d changes taken back" $over $slew_bound $taken]
+    return $taken
+}
+
+test_controls free
+set round 0
+while {[incr round] <= 3} {
+    global_route -start_incremental
+    set taken [take_back_slew]
+    if {!$taken} {
+        global_route -end_incremental
+        break
+    }
+    route_changes
+    lassign [time_extracted $build_dir/7_1_recover_after.spef] setup hold
+    report_step slew$round $taken
+}
+puts [format "recover: worst slew %.1f ps against the limit of %.1f ps" \
+    [expr {[sta::max_slew_check_limit] - [sta::max_slew_check_slack]}] [sta::max_slew_check_limit]]
+
 # The rounds aim at the change stage's margins; the stage fails only under
 # the flow's own repair margins
 if {$setup < $setup_margin || $hold < $hold_margin} {

@@ -52,6 +52,11 @@ puts "report: hold_tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack
 report_checks -path_delay max -group_path_count 5 -format full_clock -digits 1 > $prefix.setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock -digits 1 > $prefix.hold.rpt
 report_clock_skew -digits 1 > $prefix.skew.rpt
+
+# Report the worst slew against its limit, and the pin where it is
+set slew_limit [sta::max_slew_check_limit]
+puts "report: slew_worst [format %.1f [expr {$slew_limit - [sta::max_slew_check_slack]}]] limit [format %.1f $slew_limit]"
+report_check_types -max_slew -digits 1 > $prefix.slew.rpt
 if {$mode eq "func"} { report_paths_by_group 2000 }
 
 # Check the layout once a stage

@@ -19,6 +19,10 @@ sign-off cannot live with:
 - negative setup or hold slack in any mode at any corner, unless a row of
   sign-off's pending list names it (NAME:slack:setup/func/SS, or the project's
   own check name flow_slack in place of slack)
+- a worst slew less than --slew-margin-ps inside its limit in any mode at any
+  corner, unless a pending row names it (NAME:electrical:slew/func/SS, or
+  flow_slew in place of electrical); the margin covers the sign-off's own
+  extraction, which read 9 ps above the layout tool's on one net
 
 A report that is missing, cut short or holds a line that this script does not
 know fails the gate too. Run it after flow/report.tcl, as make flowcheck does:
@@ -34,7 +38,10 @@ onto its neighbour and another out of the die, an open supply pin and a
 router violation. A copy with a session log removed and the layout report cut
 short failed as well. A copy of the reports of the layout with spare cells,
 in which one unclocked pin had been renamed from a spare flop's to a
-functional flop's, failed on that pin alone.
+functional flop's, failed on that pin alone. A copy of the final reports of
+the 8-lane layout with the worst slew at SS set to 315.7 ps failed on it (a
+note once a pending row named it), and one with the slew line taken out of a
+session log failed on that session.
 """
 
 import argparse
@@ -76,7 +83,7 @@ def read_lines(path, what):
         return handle.read().splitlines()
 
 
-def read_pending(path, design):
+def read_pending(path, design, checks=("slack", "flow_slack")):
     rows = []
     if not os.path.isfile(path):
         return rows
@@ -88,7 +95,7 @@ def read_pending(path, design):
             parts = words[0].split(":")
             if len(parts) < 2 or not fnmatch.fnmatchcase(design, parts[0]):
                 continue
-            if parts[1] not in ("slack", "flow_slack"):
+            if parts[1] not in checks:
                 continue
             rows.append((words[0], parts[2] if len(parts) > 2 else "*"))
     return rows
@@ -101,7 +108,7 @@ def pending_row(rows, item):
     return None
 
 
-def check_session(folder, mode, corner, pending):
+def check_session(folder, mode, corner, pending, slew_pending, slew_margin):
     """The session log: SDC warnings, slack and the dangling inputs."""
     name = f"{mode}/{corner}"
     lines = read_lines(os.path.join(folder, f"{mode}_{corner}.log"), f"session {name}")
@@ -127,6 +134,9 @@ def check_session(folder, mode, corner, pending):
         match = re.match(r"report: (setup_wns|setup_tns|hold_wns|hold_tns) (\S+)$", line)
         if match:
             values[match.group(1)] = float(match.group(2))
+        match = re.match(r"report: slew_worst (\S+) limit (\S+)$", line)
+        if match:
+            values["slew_worst"], values["slew_limit"] = float(match.group(1)), float(match.group(2))
         match = re.match(r"report: inputs_without_load (\d+)(.*)$", line)
         if match:
             dangling = set(match.group(2).split())
@@ -138,7 +148,7 @@ def check_session(folder, mode, corner, pending):
         report(False, f"sdc {name}: unknown warning while reading the SDC: {line}")
     if not unmatched and not unknown:
         report(True, f"sdc {name}: every name in the SDC matched")
-    missing = [key for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns") if key not in values]
+    missing = [key for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "slew_worst") if key not in values]
     if missing:
         report(False, f"session {name}: no {', '.join(missing)} in the log (the session did not finish)")
         return dangling
@@ -152,6 +162,15 @@ def check_session(folder, mode, corner, pending):
             note(f"{text}, pending as {row}")
         else:
             report(False, text)
+    slew, limit = values["slew_worst"], values["slew_limit"]
+    item = f"slew/{mode}/{corner}"
+    text = f"slew {item}: worst {slew:.1f} ps against {limit - slew_margin:.1f} ps ({limit:.1f} ps less {slew_margin:.1f} ps)"
+    if slew <= limit - slew_margin:
+        report(True, text)
+    elif (row := pending_row(slew_pending, item)):
+        note(f"{text}, pending as {row}")
+    else:
+        report(False, text)
     return dangling
 
 
@@ -347,12 +366,15 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--design", default="txs_sampler")
     parser.add_argument("--spares", help="instance pattern of the spare cells, whose flops are unclocked")
+    parser.add_argument("--slew-margin-ps", type=float, default=10.0,
+                        help="how far inside its limit the worst slew must stay")
     args = parser.parse_args()
 
     print(f"flow gate on {args.reports}", flush=True)
     pending = read_pending(args.pending, args.design)
+    slew_pending = read_pending(args.pending, args.design, ("electrical", "flow_slew"))
     for mode, corner in itertools.product(MODES, CORNERS):
-        dangling = check_session(args.reports, mode, corner, pending)
+        dangling = check_session(args.reports, mode, corner, pending, slew_pending, args.slew_margin_ps)
         check_setup(args.reports, mode, corner, dangling, args.spares)
         check_unconstrained(args.reports, mode, corner)
     check_layout(args.reports, args.router_drc)
