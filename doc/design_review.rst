@@ -60,10 +60,11 @@ shows the fix; the runs are described in the testbench's README.
        completed a handshake, and a ring strobe just after reset was lost.
      - medium
      - ``req_ready``, ``fill_ready`` and ``out_valid`` are gated by the
-       asynchronously asserted reset; the first permitted ring strobe is
-       stated.
+       asynchronously asserted reset, and so are the ring's strobe inputs;
+       the first permitted ring strobe is stated.
      - ``reset_core``, ``reset_ring``, ``reset_both`` (no handshake in reset,
-       an access in the first permitted cycle)
+       an access in the first permitted cycle, ring strobes at the first
+       edge of a ring reset ignored)
    * - R6
      - Each luma fill word needed its own request bubble, which bounds
        streaming at 43% of peak.
