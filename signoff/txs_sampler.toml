@@ -45,7 +45,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[crossing]]
 scheme = "other"
 from = ["ring_rst_n"]
-to = ["u_cfg_ring.u_shadow_gate.u_icg", "u_cfg_ring.commit_request", "u_cfg_ring.frozen"]
+to = ["u_cfg_ring.u_shadow_gate.u_icg", "u_cfg_ring.out_shift_q", "u_cfg_ring.commit_request", "u_cfg_ring.frozen"]
 modes = ["func"]
 reason = "the ring synchronizer's asynchronously asserted output gates the ring's shift and commit strobes, as it gates ring_out_shift and ring_out_commit, so that a strobe at the first edge of a ring reset is ignored; it is released through the synchronizer's two flops, and the constraints bound the assertion's path to one ring period"
 
