@@ -4,19 +4,19 @@ txs_sampler,bench_peak_pct_of_peak,100
 txs_sampler,bench_uncontended_latency_cycles,16
 txs_sampler,bench_workload_end_ns,1469
 txs_sampler,bench_workload_start_ns,1157
-txs_sampler,cell_area_um2,13484.3
+txs_sampler,cell_area_um2,13448.5
 txs_sampler,core_area_um2,31843.2
 txs_sampler,die_area_um2,32640.7
-txs_sampler,excepted_endpoints,5354
+txs_sampler,excepted_endpoints,5370
 txs_sampler,exceptions,20
-txs_sampler,hold_slack_ns,0.005692
+txs_sampler,hold_slack_ns,0.005106
 txs_sampler,max_delays_ns,14.7407
 txs_sampler,period_ns,0.7407
-txs_sampler,power_mw,54.7581
-txs_sampler,setup_slack_ns,0.01321
-txs_sampler,synth_cells,72641
+txs_sampler,power_mw,54.7689
+txs_sampler,setup_slack_ns,0.016147
+txs_sampler,synth_cells,72915
 txs_sampler,timed_endpoints,73273
-txs_sampler,wire_length_um,636876
+txs_sampler,wire_length_um,644951
 txs_sampler_eco,bench_mixed_edge_pct_of_peak,80
 txs_sampler_eco,bench_peak_pct_of_peak,100
 txs_sampler_eco,bench_uncontended_latency_cycles,16
