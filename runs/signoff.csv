@@ -40,16 +40,16 @@ txs_sampler_l12,bench_peak_pct_of_peak,100
 txs_sampler_l12,bench_uncontended_latency_cycles,16
 txs_sampler_l12,bench_workload_end_ns,1372
 txs_sampler_l12,bench_workload_start_ns,1157
-txs_sampler_l12,cell_area_um2,19172.4
+txs_sampler_l12,cell_area_um2,19195.2
 txs_sampler_l12,core_area_um2,39576.4
 txs_sampler_l12,die_area_um2,40464.9
-txs_sampler_l12,excepted_endpoints,5352
+txs_sampler_l12,excepted_endpoints,5370
 txs_sampler_l12,exceptions,20
-txs_sampler_l12,hold_slack_ns,0.006822
+txs_sampler_l12,hold_slack_ns,0.007506
 txs_sampler_l12,max_delays_ns,14.7407
 txs_sampler_l12,period_ns,0.7407
-txs_sampler_l12,power_mw,55.9079
-txs_sampler_l12,setup_slack_ns,0.012509
-txs_sampler_l12,synth_cells,104099
-txs_sampler_l12,timed_endpoints,94600
-txs_sampler_l12,wire_length_um,1.05693e+06
+txs_sampler_l12,power_mw,55.9939
+txs_sampler_l12,setup_slack_ns,0.012439
+txs_sampler_l12,synth_cells,105427
+txs_sampler_l12,timed_endpoints,94601
+txs_sampler_l12,wire_length_um,1.04281e+06
