@@ -22,19 +22,19 @@ txs_sampler_eco,bench_peak_pct_of_peak,100
 txs_sampler_eco,bench_uncontended_latency_cycles,16
 txs_sampler_eco,bench_workload_end_ns,1469
 txs_sampler_eco,bench_workload_start_ns,1157
-txs_sampler_eco,cell_area_um2,13412.5
+txs_sampler_eco,cell_area_um2,13448.5
 txs_sampler_eco,core_area_um2,31843.2
 txs_sampler_eco,die_area_um2,32640.7
-txs_sampler_eco,excepted_endpoints,5362
+txs_sampler_eco,excepted_endpoints,5378
 txs_sampler_eco,exceptions,20
-txs_sampler_eco,hold_slack_ns,0.000585
+txs_sampler_eco,hold_slack_ns,0.005106
 txs_sampler_eco,max_delays_ns,14.7407
 txs_sampler_eco,period_ns,0.7407
-txs_sampler_eco,power_mw,54.4485
-txs_sampler_eco,setup_slack_ns,0.015831
-txs_sampler_eco,synth_cells,71307
+txs_sampler_eco,power_mw,54.7697
+txs_sampler_eco,setup_slack_ns,0.01613
+txs_sampler_eco,synth_cells,72845
 txs_sampler_eco,timed_endpoints,73277
-txs_sampler_eco,wire_length_um,642924
+txs_sampler_eco,wire_length_um,645373
 txs_sampler_l12,bench_mixed_edge_pct_of_peak,75
 txs_sampler_l12,bench_peak_pct_of_peak,100
 txs_sampler_l12,bench_uncontended_latency_cycles,16
