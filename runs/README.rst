@@ -249,3 +249,27 @@ modes and every corner; the layout figures are the sign-off's where it ran.
      - 0
      - 0 (router), 0 (deck)
      - 19,193
+   * - ``r26`` release 1.4 layouts (ring strobe gate, slew-bounded recovery), 8 lanes: three sign-off starts with the release bars, then ``make block-signoff RECORD=1``
+     - final, GDS, views; sign-off with the release bars twice stopped at the crossings check, then SIGNOFF FAIL on the record only; sign-off with the record (SIGNOFF PASS), own checks
+     - +16.1
+     - 0
+     - +5.1
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,449
+   * - ``r26`` release 1.4, 12 lanes: ``make block-signoff LANES=12 RECORD=1``
+     - final, GDS, views, sign-off with the record (SIGNOFF PASS), own checks
+     - +12.4
+     - 0
+     - +7.5
+     - 0
+     - 0 (router), 0 (deck)
+     - 19,195
+   * - ``r26`` release 1.4, 8-lane metal-only change: ``make spare-eco-signoff SIGNOFF_FLAGS=--record``
+     - change laid onto the new 8-lane layout (flow gate), sign-off with the record (SIGNOFF PASS)
+     - +16.1
+     - 0
+     - +5.1
+     - 0
+     - 0 (router on touched nets), 0 (deck)
+     - 13,449
