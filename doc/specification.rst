@@ -612,10 +612,11 @@ held in the cycle before:
 
 - a result credit is left after that cycle's acceptance and returns (there are
   20 credits, one for each entry of the result buffer);
-- the requests accepted before that cycle that have not yet left stage 7,
-  plus the one accepted in that cycle, are at most seven, or eight if stage 7
-  holds a request that waits for its first beat or is in its first or last
-  beat (the direction queue holds nine requests, its head included);
+- the requests that stages 0 to 7 and the direction queue hold in the next
+  cycle (the one accepted in that cycle included, and none whose last stage 7
+  beat is in that cycle) are at most seven, or eight if the request in stage 7
+  in the next cycle waits for its first beat or is in its first or last beat
+  (the direction queue holds nine requests, its head included);
 - the fill port asks for no bubble, and no tag command is waiting to take
   effect;
 - at 12 lanes, the request accepted in that cycle, if any, continues the
