@@ -26,6 +26,9 @@ module txs_sampler_tb;
   localparam realtime RESET_HOLD = 16.0;
   localparam int STROBE_RESET_CYCLES = 6;
   localparam int SWEEP_CYCLES = 10;
+  // The specification's bound on the commit handshake, in ring cycles
+  localparam int CUT_CYCLES = 8;
+  localparam int KEPT_RESULTS_MIN = 20;
   localparam realtime SWEEP_STEP = 1.35;
 
   // Fill port closed at most while 15 requests that hit a cleared slot drain
@@ -221,6 +224,8 @@ module txs_sampler_tb;
   int      shadow_set = -1;
   int      set0_window = -1;
   int      set0_results = 0;
+  // Results on the committed set after each commit of a kept shadow, by window
+  int      kept_results [int];
 
   function automatic void config_commit(input int target);
     if (config_settling && $realtime >= config_settle_time) begin
@@ -413,7 +418,8 @@ module txs_sampler_tb;
   task automatic ring_reset_with_strobe(input logic shift, input logic commit);
     @(posedge ring_clk);
     #0.1;
-    $display("[%0t] ring reset with a %0s strobe at its first edge", $realtime, shift ? "shift" : "commit");
+    $display("[%0t] ring reset with %0s at its first edge", $realtime,
+             (shift && commit) ? "a shift and a commit strobe" : shift ? "a shift strobe" : "a commit strobe");
     ring_rst_n = 1'b0;
     config_ring_reset();
     @(negedge ring_clk);
@@ -427,6 +433,20 @@ module txs_sampler_tb;
     repeat (STROBE_RESET_CYCLES - 1) @(posedge ring_clk);
     #0.1;
     ring_rst_n = 1'b1;
+  endtask
+
+  // Cut a commit of the shadow with a ring reset whose first edge comes the
+  // given number of ring cycles after the commit edge and samples the strobes
+  task automatic commit_cut_by_ring_reset(input int cycles, input logic shift, input logic commit);
+    if (shadow_set < 0) fail("commit of a partly shifted shadow");
+    ring_strobe(1'b0, 1'b1, 8'h00);
+    repeat (cycles - 1) ring_quiet();
+    ring_reset_with_strobe(shift, commit);
+    $display("[%0t] ring: commit of set %0d at ring edge %0d cut at edge %0d", $realtime, shadow_set,
+             last_commit_edge, strobe_reset_edge);
+    if (strobe_reset_edge != last_commit_edge + cycles) begin
+      fail($sformatf("ring reset's first edge %0d, meant to be %0d", strobe_reset_edge, last_commit_edge + cycles));
+    end
   endtask
 
   task automatic both_reset();
@@ -692,6 +712,9 @@ module txs_sampler_tb;
 
     if (uses_alt && match_exp && match_alt) results_both++;
     else if (uses_alt && match_alt) results_alt++;
+    if (kept_results.exists(board_window[slot]) && board_target[slot] < 0 && match_exp != match_alt) begin
+      kept_results[board_window[slot]]++;
+    end
 
     // Results within one commit window change set at most once
     if (board_target[slot] >= 0) begin
@@ -1189,7 +1212,9 @@ module txs_sampler_tb;
     wait_commit_settled();
     wait_requests(requests_accepted + 30);
 
+    strobes_in_cut_commits();
     strobes_in_ring_reset();
+    check_kept_results();
   endtask
 
   task automatic run_reset_both();
@@ -1218,6 +1243,36 @@ module txs_sampler_tb;
     wait_commit_settled();
     wait_requests(requests_accepted + 30);
     wait_drained();
+  endtask
+
+  // Strobes at the first edge of ring resets that cut a commit of the other
+  // set, in each ring cycle of the handshake, each cut followed by a commit
+  // of the kept shadow in the first permitted cycle
+  task automatic strobes_in_cut_commits();
+    int window;
+    for (int point = 0; point < 3 * CUT_CYCLES; point++) begin
+      shift_set(1 - shadow_set, SET_BYTES);
+      commit_cut_by_ring_reset(1 + point / 3, point % 3 != 0, point % 3 != 1);
+      window = config_window;
+      commit_shadow();
+      if (config_window == window) fail("commit of the kept shadow opened no configuration window");
+      kept_results[config_window] = 0;
+    end
+  endtask
+
+  // Every commit of a kept shadow must have set its set in place
+  task automatic check_kept_results();
+    int fewest;
+    fewest = -1;
+    foreach (kept_results[window]) begin
+      if (fewest < 0 || kept_results[window] < fewest) fewest = kept_results[window];
+    end
+    $display("[%0t] %0d commits of a kept shadow after a cut, at least %0d results on the committed set after each",
+             $realtime, kept_results.num(), fewest);
+    if (kept_results.num() != 3 * CUT_CYCLES || fewest < KEPT_RESULTS_MIN) begin
+      fail($sformatf("%0d commits of a kept shadow, fewest %0d results on the committed set, at least %0d needed",
+                     kept_results.num(), fewest, KEPT_RESULTS_MIN));
+    end
   endtask
 
   // Strobes at the first edge of a ring reset, which must be ignored
