@@ -8,7 +8,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 -              "commit", "reset_core", "reset_ring", "reset_both", "border")
 +              "commit", "reset_core", "reset_ring", "reset_both", "border", "miss_all")
  SHORT_NAMES = ("workload", "uncontended", "conflict", "fills", "misses", "border")
- LANE_TESTS = {8: TEST_NAMES, 4: SHORT_NAMES, 12: TEST_NAMES}
+ LANE_TESTS = {8: TEST_NAMES, 4: SHORT_NAMES + ("reset_ring",), 12: TEST_NAMES}
  
 @@ -275,7 +275,7 @@
      return values

@@ -29,7 +29,7 @@ MARGIN_GAP = 16
 TEST_NAMES = ("workload", "uncontended", "peak", "backpressure", "conflict", "fills", "misses",
               "commit", "reset_core", "reset_ring", "reset_both", "border")
 SHORT_NAMES = ("workload", "uncontended", "conflict", "fills", "misses", "border")
-LANE_TESTS = {8: TEST_NAMES, 4: SHORT_NAMES, 12: TEST_NAMES}
+LANE_TESTS = {8: TEST_NAMES, 4: SHORT_NAMES + ("reset_ring",), 12: TEST_NAMES}
 
 
 def use_lanes(lanes):
