@@ -180,7 +180,10 @@ PLATFORM = $(FLOW_HOME)/platforms/asap7
 GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(PLATFORM)/lef/fakeram_256x64.lef
 GDS_CELLS = $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/merge_gds.py
+$(BUILD)/6_final_gds.stamp: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$@,$(BUILD)/6_final.def flow/merge_gds.py $(GDS_LEFS) $(GDS_CELLS))
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final_gds.stamp
 	$(PIN) $(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/6_final.def --top $(DESIGN) \
 	    --tech $(PLATFORM)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
 	    --allow-empty 'fakeram_256x64' --out $@ 2>&1 | tee $(BUILD)/6_final_gds.log
@@ -188,7 +191,10 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/merge_gds.py
 # Workload activity of the final netlist, for the power in the views
 ACTIVITY = $(BUILD)/activity/workload.saif
 CORE_PERIOD_PS = $(shell sed -n 's/^set core_period \([0-9.]*\).*/\1/p' $(FUNC_SDC))
-$(ACTIVITY): $(BUILD)/6_final.odb flow/workload_activity.py $(FUNC_SDC) tb/files.f $(wildcard tb/*.sv tb/models/*.sv)
+$(BUILD)/activity.stamp: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$@,$(BUILD)/6_final.v flow/workload_activity.py $(FUNC_SDC) tb/files.f $(sort $(wildcard tb/*.sv tb/models/*.sv)))
+
+$(ACTIVITY): $(BUILD)/activity.stamp
 	$(PIN) python3 flow/workload_activity.py --netlist $(BUILD)/6_final.v --period-ps $(CORE_PERIOD_PS) \
 	    --simulate "$(SIMULATE) $(LANE_DEFINE)" \
 	    --cell-models $(SIMULATE_CELL_MODELS) --netlist-options="$(SIMULATE_NETLIST_OPTIONS)" \
@@ -200,8 +206,11 @@ $(ACTIVITY): $(BUILD)/6_final.odb flow/workload_activity.py $(FUNC_SDC) tb/files
 VIEWS = $(BUILD)/views
 # The SRAMs' read power that the sign-off adds to their typical Liberty
 SRAM_CHARGE_MW = $(shell sed -n 's/^macro_mw\.fakeram_256x64 = \([0-9.]*\).*/\1/p' $(SIGNOFF_LIMITS))
-$(VIEWS)/$(BLOCK).lef: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(ACTIVITY) $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_LIMITS) \
-    flow/views.tcl flow/view_power.py flow/abstract_obstructions.py
+$(BUILD)/views.stamp: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(ACTIVITY) FORCE
+	$(call stamp,$@,$(BUILD)/6_final.odb $(BUILD)/6_final.gds $(ACTIVITY) $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_LIMITS) \
+	    flow/views.tcl flow/view_power.py flow/abstract_obstructions.py)
+
+$(VIEWS)/$(BLOCK).lef: $(BUILD)/views.stamp
 	CORNER=slow ACTIVITY=$(ACTIVITY) $(LAYOUT) flow/views.tcl 2>&1 | tee $(BUILD)/views_slow.log
 	$(PIN) $(PYTHON_EXE) flow/abstract_obstructions.py --lef $(VIEWS)/$(BLOCK).lef --def $(BUILD)/6_final.def
 	CORNER=fast ACTIVITY=$(ACTIVITY) $(LAYOUT) flow/views.tcl 2>&1 | tee $(BUILD)/views_fast.log
