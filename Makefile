@@ -354,17 +354,21 @@ layout-figures:
 # Short testbench runs at 4 and 12 lanes in the four-state simulator. The
 # sign-off's bench runs the planned 8 lanes; its mutant check builds every
 # bench at the design's default parameters, so these runs stand here.
+# reset_ring runs at 4 lanes alone, since the 12-lane sign-off's bench runs
+# it at 12.
 BENCH_LANES_TESTS = workload uncontended conflict fills misses border
+BENCH_LANES4_TESTS = $(BENCH_LANES_TESTS) reset_ring
 .PHONY: bench-lanes
 bench-lanes:
 	@mkdir -p $(OWN_BUILD)/bench_lanes
-	@for lanes in 4 12; do for test in $(BENCH_LANES_TESTS); do \
+	@for run in $(addprefix 4:,$(BENCH_LANES4_TESTS)) $(addprefix 12:,$(BENCH_LANES_TESTS)); do \
+	    lanes=$${run%%:*}; test=$${run#*:}; \
 	    log=$(OWN_BUILD)/bench_lanes/lanes$${lanes}_$$test.log; \
 	    $(SIMULATE) -f tb/files.f --top txs_sampler_tb -DTXS_LANES=$$lanes +test=$$test > $$log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "bench $$lanes lanes $$test: PASS"; \
 	    else tail -5 $$log; echo "bench $$lanes lanes $$test: FAIL (exit $$status, see $$log)"; exit 1; fi; \
-	done; done
+	done
 
 # Run all three, so that one failure does not hide the others
 own-checks:
