@@ -313,12 +313,13 @@ signoff:
 # is also the block's release run; the change stage's sign-off keeps the
 # normal bars, since runs/signoff.csv records the blocks, not the change.
 # RECORD=1 writes each block's figures from its sign-off to runs/signoff.csv.
-# A whole run takes three cores at both sizes: at six, the 8-lane run lost
-# its RTL check's reader (17 GB) for memory in two of four runs, once with
-# no other job on the machine.
+# A whole run takes three cores at 8 lanes and two at 12. At six, the 8-lane
+# run lost its RTL check's reader (17 GB) for memory in two of four runs,
+# once with no other job on the machine, and at three the 12-lane run lost
+# a 23 GB process of its own while the RTL check's reader held 18 GB.
 RELEASE ?=
 RECORD ?=
-WHOLE_SIGNOFF_JOBS ?= 3
+WHOLE_SIGNOFF_JOBS ?= $(if $(filter 12,$(LANES)),2,3)
 block-signoff:
 	$(MAKE) final gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(WHOLE_SIGNOFF_JOBS) $(if $(filter 1,$(RELEASE)),--release) \
