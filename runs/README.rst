@@ -273,3 +273,27 @@ modes and every corner; the layout figures are the sign-off's where it ran.
      - 0
      - 0 (router on touched nets), 0 (deck)
      - 13,449
+   * - ``r27`` release bars on the ``r26`` layouts, 8 lanes: ``make block-signoff RELEASE=1`` on ``ebd9a0b`` and on ``3ba5977``
+     - sign-off with the release bars (SIGNOFF PASS, twice), own checks
+     - +16.1
+     - 0
+     - +5.1
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,449
+   * - ``r27`` release bars on the ``r26`` layout, 12 lanes: ``make block-signoff LANES=12 RELEASE=1`` on ``3ba5977``
+     - killed for memory on three cores; on two cores sign-off with the release bars (SIGNOFF PASS), own checks
+     - +12.4
+     - 0
+     - +7.5
+     - 0
+     - 0 (router), 0 (deck)
+     - 19,195
+   * - ``r27`` 8-lane metal-only change with the new testbench: ``make spare-eco-signoff`` on ``13a6408``
+     - change laid onto the 8-lane layout again (flow gate), sign-off (SIGNOFF PASS)
+     - +16.1
+     - 0
+     - +5.1
+     - 0
+     - 0 (router on touched nets), 0 (deck)
+     - 13,449
